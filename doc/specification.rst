@@ -1,0 +1,354 @@
+Paysandu-SBT specification
+==========================
+
+Paysandu-SBT evaluates the sub-block transform (SBT) candidates of one luma
+coding unit (CU) of a VVC inter encoder and returns the cheapest one in
+rate-distortion cost. The top level ``sbt_rdo`` parses a stream of packets,
+forms the residual of each CU, broadcasts it to four identical hardened lanes
+``sbt_lane`` and hands each lane candidate descriptors. A lane transforms the
+kept region of its candidate, quantizes it with four-state dependent
+quantization, and returns a cost. The top compares the costs against the
+full-block cost sent with the CU, emits a 64-bit result record and streams the
+levels and reconstructed residual of the winner.
+
+The design runs on one clock ``clk`` at 1.125 GHz (888.8 ps) at the slow
+corner (SS, 0.63 V, 100 C). Ports, registers and packet layouts are tabled in
+the interface specification (``doc/interface.rst``). This document gives the
+arithmetic that the reference model and the RTL share bit for bit.
+
+Notation
+--------
+
+``>>`` is an arithmetic shift right, ``clip16(x)`` limits ``x`` to
+[-32768, 32767], ``sat(x, n)`` limits an unsigned value to ``2**n - 1``, and
+``l(N)`` is ``log2(N)``. Integer division rounds towards zero only where it is
+written as ``//`` on non-negative values.
+
+CU sizes and candidates
+-----------------------
+
+A CU has a width ``W`` and height ``H`` of 8, 16 or 32 each. Samples are
+10-bit values, and the residual is ``orig - pred`` (11-bit signed).
+
+The eight candidates are numbered as follows. The kept region starts at
+``(x0, y0)`` and is ``w`` wide and ``h`` tall.
+
+===  =====================  ==================  ========  ========  ===========  ===========
+#    split                  kept region          x0        y0        horizontal   vertical
+===  =====================  ==================  ========  ========  ===========  ===========
+0    half vertical, pos 0   W/2 x H              0         0         DCT-VIII     DST-VII
+1    half vertical, pos 1   W/2 x H              W/2       0         DST-VII      DST-VII
+2    half horizontal, pos 0 W x H/2              0         0         DST-VII      DCT-VIII
+3    half horizontal, pos 1 W x H/2              0         H/2       DST-VII      DST-VII
+4    quarter vertical, 0    W/4 x H              0         0         DCT-VIII     DST-VII
+5    quarter vertical, 1    W/4 x H              3W/4      0         DST-VII      DST-VII
+6    quarter horizontal, 0  W x H/4              0         0         DST-VII      DCT-VIII
+7    quarter horizontal, 1  W x H/4              0         3H/4      DST-VII      DST-VII
+===  =====================  ==================  ========  ========  ===========  ===========
+
+A half split needs the split dimension to be at least 8, which every CU size
+meets, and a quarter split at least 16. The valid set of a CU is the
+configured candidate mask ANDed with these size rules. The kernels follow
+H.266 (VVC), clause 8.7.4, for SBT.
+
+Kernels
+-------
+
+The DST-VII kernel of length ``N`` (4, 8, 16 or 32) is built from the ``N``
+magnitudes ``a[1..N]`` of its first row, typed in from H.266 (VVC),
+clause 8.7.4.5:
+
+====  ==================================================================================================================
+N     a[1..N]
+====  ==================================================================================================================
+4     29 55 74 84
+8     17 32 46 60 71 78 85 86
+16    8 17 25 33 40 48 55 62 68 73 77 81 85 87 88 88
+32    4 9 13 17 21 26 30 34 38 42 45 50 53 56 60 63 66 68 72 74 77 78 80 82 84 85 86 88 88 89 90 90
+====  ==================================================================================================================
+
+For row ``k`` and column ``n`` (both from 0), let ``x = (2k + 1)(n + 1) mod
+(4N + 2)``. If ``x < 2N + 1`` the sign is positive, else ``x`` is reduced by
+``2N + 1`` and the sign is negative. The magnitude index is ``m = x`` when
+``x <= N`` and ``m = 2N + 1 - x`` otherwise, and ``DST7[k][n] = sign * a[m]``,
+with ``a[0] = 0``. The DCT-VIII kernel is
+``DCT8[k][n] = (-1)**k * DST7[k][N - 1 - n]``. Each magnitude lies within one
+of ``round(64 sqrt(N) sqrt(4 / (2N + 1)) sin(pi m / (2N + 1)))``, which the
+model's tests check.
+
+Forward transform
+-----------------
+
+The kept region is transformed in two passes. Pass 1 runs along the longer
+dimension of the region, or horizontally when both are equal, so that a
+32-point transform always comes first and at most 256 intermediate values reach
+the transpose memory. Let ``N1`` be the length along pass 1 and ``N2`` the
+other length, ``K1 = min(N1, 16)`` and ``K2 = min(N2, 16)``. Outputs of a
+32-point transform beyond the 16th are zero and are never computed.
+
+Pass 1, for each vector ``j`` in ``0..N2-1`` and output ``k`` in ``0..K1-1``::
+
+    s1 = l(N1) + 1
+    Y[j][k] = clip16((sum(T1[k][n] * X_j[n] for n < N1) + (1 << (s1 - 1))) >> s1)
+
+``X_j[n]`` is the residual at ``(x0 + n, y0 + j)`` when pass 1 is horizontal
+and at ``(x0 + j, y0 + n)`` when it is vertical. Pass 2, for each ``u1`` in
+``0..K1-1`` and ``k`` in ``0..K2-1``::
+
+    s2 = l(N2) + 6
+    C[u1][k] = clip16((sum(T2[k][n] * Y[n][u1] for n < N2) + (1 << (s2 - 1))) >> s2)
+
+``T1`` and ``T2`` are the kernels of the two directions from the candidate
+table. With these shifts the forward transform is the inverse of clause 8.7.4
+to within rounding. The kept coefficient block is ``Kw = min(w, 16)`` wide and
+``Kh = min(h, 16)`` tall, and ``C[u1][u2]`` sits at ``(x, y) = (u1, u2)`` when
+pass 1 is horizontal and at ``(u2, u1)`` when it is vertical. Its raster
+index is ``y * Kw + x``.
+
+Trellis order
+-------------
+
+The quantizer visits the ``Nc = K1 * K2`` coefficients in descending
+``(u1, u2)`` order: ``u1`` from ``K1 - 1`` down to 0 and, for each, ``u2`` from
+``K2 - 1`` down to 0. Step ``i`` of the trellis takes the ``i``-th coefficient
+of that order. The order is the one in which pass 2 produces coefficients, so
+the trellis runs while pass 2 is still working.
+
+Quantization candidates
+-----------------------
+
+The configuration gives ``QP`` (0 to 63), ``lambda`` (16 bits), the cost shift
+``cshift`` (0 to 15) and the rate tables. With ``per = QP // 6`` and
+``rem = QP mod 6``::
+
+    QS = [26214, 23302, 20560, 18396, 16384, 14564][rem]
+    LS = [40, 45, 51, 57, 64, 72][rem]
+    delta = LS << per
+    recon(t) = (t * delta + 16) >> 5
+
+For a coefficient ``C`` let ``a = min(|C|, 32767)`` and
+``t0 = (a * QS) >> (15 + per)``. Quantizer Q0 reconstructs level magnitude
+``m`` at ``t = 2m``, and quantizer Q1 at ``t = 2m - 1`` for ``m >= 1`` and
+``t = 0`` for ``m = 0``. Each quantizer offers two consecutive magnitudes,
+one of each parity::
+
+    mlo(Q0) = t0 >> 1
+    mlo(Q1) = (t0 + 1) >> 1
+    m(q, p) = mlo(q) if (mlo(q) & 1) == p else mlo(q) + 1
+
+The level is ``m`` with the sign of ``C`` (zero stays zero).
+
+Branch metrics
+--------------
+
+For each quantizer ``q`` and parity ``p``, with ``m = m(q, p)`` and ``t`` its
+reconstruction index::
+
+    err = a - recon(t)
+    D   = (err * err << (l(N1) + l(N2))) >> 10
+    R   = rate[q][min(m, 15)] + (8 * (m - 15) if m > 15 else 0)
+    L   = (lambda * R) >> 4
+    bm(q, p) = min((D + L) >> cshift, 65535)
+
+``D`` is the coefficient error scaled to the sample domain, so the cost unit is
+one squared sample step shifted right by ``cshift``. ``rate[q][m]`` is an
+8-bit entry of the configured table in 1/16 bit. A branch metric whose value
+before the limit exceeds 65535 is clipped, which sets the candidate's
+saturation flag.
+
+Revision A1 doubles ``R`` for quarter candidates (4 to 7). Because
+``(lambda * 2R) >> 4 = (2 lambda * R) >> 4``, the change is made on the
+lambda that the quantizer takes for each candidate. That register is 17 bits
+wide, bit 16 loads 0 in revision A0 and is kept, and the multiplier takes all
+17 bits. The path into the register has at least 100 ps of setup slack at the
+slow corner, so that A1 can put a 2:1 select of about 20 gates in front of it.
+
+Trellis
+-------
+
+The state after each step is one of four. State ``s`` uses quantizer
+``q = s >> 1``. A level of parity ``p`` moves the state as follows.
+
+======  ==========  ==========
+state   p = 0       p = 1
+======  ==========  ==========
+0       0           2
+1       2           0
+2       1           3
+3       3           1
+======  ==========  ==========
+
+Each state therefore has two predecessors, listed lower state first:
+state 0 from (0, p=0) and (1, p=1), state 1 from (2, 0) and (3, 1), state 2
+from (0, 1) and (1, 0), and state 3 from (2, 1) and (3, 0). The trellis starts
+in state 0. The path metrics ``pm`` are relative and fit 20 bits signed::
+
+    pm[-1] = [0, INF, INF, INF]            with INF = 1 << 18
+    r[i]   = 0                              for i < 2
+    r[i]   = min(pm[i-2]) - r[i-1]          for i >= 2
+    pm[i][s'] = min over its two predecessors (s, p) of pm[i-1][s] + bm_i(s >> 1, p) - r[i]
+
+A tie keeps the lower predecessor. The decision bit ``d[i][s']`` is 1 when the
+higher predecessor is kept. ``r[i]`` comes from registers two steps behind the
+loop, so the loop itself is two additions, a subtraction of the two sums and a
+select. Because ``sum(r[0..i]) = min(true[i-2])``, every reachable path metric
+lies in [0, 2 * 65535] and the unreachable ones stay below ``2**19``. The
+offset register ``O = sat(sum(r), 32)`` keeps what was subtracted.
+
+After the last step the end state ``s*`` is the one with the least
+``pm[Nc-1]``, the lower state on ties, and the trellis cost is
+``O + pm[Nc-1][s*]``.
+
+Cost
+----
+
+The descriptor carries the energy of the kept region ``E_kept`` and of the
+remainder ``E_rem``, both sums of squared residuals. The lane sums the energy
+of the kept coefficients in the sample domain and adds back what the zeroed
+32-point outputs held::
+
+    E_kc = (sum(C * C for every kept coefficient) << (l(N1) + l(N2))) >> 10
+    Z    = max(E_kept - E_kc, 0)
+    cost = sat(O + pm[Nc-1][s*] + ((E_rem + Z) >> cshift), 32)
+
+``cost_sat`` is set when a branch metric was clipped, when ``O`` saturated or
+when ``cost`` saturated.
+
+Traceback and level store
+-------------------------
+
+The traceback walks from ``s*`` at step ``Nc - 1`` back to step 0. At step
+``i`` with state ``s'``, the decision bit gives the predecessor ``(s, p)``,
+the level is ``m(s >> 1, p)`` with the sign of the coefficient, and the
+quantizer ``s >> 1`` is kept beside the level for reconstruction. The levels
+are written to ``u_lvl`` at their raster index.
+
+A lane keeps in ``u_lvl`` the cheapest of its own candidates of one CU,
+compared by ``(cost, candidate)``, so that the choice does not depend on the
+order in which candidates arrive. A candidate that does not beat the held one
+skips the traceback.
+
+Decision
+--------
+
+The winner of a CU is the least ``(cost, candidate)`` over its valid set. The
+full block wins when its cost is less than or equal to the winner's cost, or
+when the valid set is empty. A CU whose full block wins has a record and no
+level packet.
+
+Reconstruction
+--------------
+
+The winning lane dequantizes each level with its own quantizer and the CU's
+QP::
+
+    t = 2m (Q0), 2m - 1 (Q1, m >= 1), 0 (m = 0)
+    d = clip16(sign * recon(t))
+
+and applies the inverse transform of H.266 (VVC), clause 8.7.4.1, with
+``nonZeroW = Kw`` and ``nonZeroH = Kh``: the vertical transform of each of the
+``Kw`` columns, ``g = clip16((e + 64) >> 7)``, the horizontal transform of each
+row, and ``res = (r + 512) >> 10`` for a bit depth of 10. The inverse kernels
+are the transposes of the forward ones.
+
+Energies
+--------
+
+The top accumulates the squared residual of each quarter strip in both
+directions: four column strips ``V0..V3`` of ``W/4`` columns and four row
+strips ``H0..H3`` of ``H/4`` rows. The kept energy of candidates 0 to 7 is
+``V0+V1``, ``V2+V3``, ``H0+H1``, ``H2+H3``, ``V0``, ``V3``, ``H0`` and ``H3``,
+and the remainder is the total energy less the kept energy. Every energy fits
+31 bits.
+
+Packets
+-------
+
+A packet is a run of 256-bit beats on ``cu_`` closed by ``cu_last``. Its
+first beat is a header whose field ``type`` selects a configuration packet or
+a CU packet. Layouts are in the interface specification.
+
+A configuration packet sets QP, lambda, the cost shift and the candidate mask,
+and, when its header says so, carries a second beat with the rate tables. The
+values take effect at its last beat. QP, lambda, shift and mask are copied
+into a CU's slot when the CU's header is accepted, so a change applies from
+the next CU on, without draining the lanes. A rate-table beat waits, with
+``cu_ready`` low, until every earlier CU has left the CU buffer and every lane
+is idle, and is then broadcast. After reset every configuration value and
+every table entry is zero, so no candidate is valid until a configuration
+packet arrives.
+
+A CU packet has a header beat, ``W * H / 16`` beats of original samples and
+then as many of prediction samples, 16 per beat in raster order.
+
+A packet is malformed when its type is not 0 or 1, a width or height code is
+3, or ``cu_last`` is not on exactly the beat that the header implies. A
+malformed packet is dropped up to and including its ``cu_last`` beat. It
+changes no configuration and produces no record, and the stream goes on with
+the next packet.
+
+Flow of a CU
+------------
+
+``cu_in`` writes the CU into one of two slots of the CU buffer. ``dispatch``
+takes complete CUs in arrival order. When every lane has a free residual
+buffer and ``decide`` has a free record slot, it broadcasts the CU header
+and the residual, 16 samples every two cycles, while accumulating the strip
+energies. A CU with an empty valid set is not broadcast, and ``decide``
+produces its record at once. ``dispatch`` then issues the descriptors of the
+valid candidates, halves first and in candidate order, each to the
+lowest-numbered lane that is ready, and finally broadcasts an end-of-candidates
+beat with the slot tag. Descriptors of one CU are all issued before any of the
+next.
+
+A lane frees a residual buffer once it has seen the end-of-candidates beat of
+that buffer's CU and has finished reading the buffer for every candidate it
+took. A lane that took no candidate of a CU frees the buffer at the
+end-of-candidates beat.
+
+``decide`` sends each record as soon as the last cost of its CU has arrived,
+so records can leave out of CU order. Each record carries the CU's tag. Level
+packets leave in CU order. When a CU is decided, every lane that returned a
+cost for it receives ``sel_``, to emit for the winner and to release for the
+others.
+
+Lane scheduling
+---------------
+
+A lane starts a candidate only when its transform engine is idle, no emit is
+pending, and ``u_lvl`` is free or holds a candidate of the same CU. Every
+candidate that starts can then finish its traceback without waiting for an
+emit, and an emit never waits for a candidate that waits for it. Because
+``dispatch`` issues a CU's descriptors before any later CU's, the oldest
+undecided CU always has all its candidates started or able to start.
+
+An emit streams the header beat and the levels, runs the vertical inverse
+pass from ``u_lvl`` into ``u_trp1``, frees ``u_lvl``, and runs the horizontal
+pass, streaming the reconstructed residual. Forward work resumes after the
+emit.
+
+Throughput
+----------
+
+The transform engine has ``N_MULT`` multipliers and computes ``N_MULT``
+outputs of one vector at a time, one input sample per cycle. With
+``N_MULT = 8`` a 16x16 CU needs 4 x 3,072 multiply-accumulates for its half
+candidates and 4 x 1,280 for its quarters. Each lane takes one half and one
+quarter. The trellis follows pass 2 and adds only its pipeline. The bench
+measures ``cu16_cycles`` from the cycle in which the last beat of a 16x16 CU
+packet with all eight candidates valid is accepted to the cycle in which its
+record is valid, with every lane idle at the start and no back-pressure. This
+includes the broadcast, which the plan's figure leaves out.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. The port registers at the
+top take ``rst_n`` straight from the pin. Internally the reset is registered
+once at the top and once more at each lane's boundary. Control registers are
+reset and datapath registers are not, and the reset is ORed into every
+clock-gate enable so that gated units see it. The minimum reset length is 4
+cycles. While ``rst_n`` is low and for 3 cycles after it rises,
+``cu_ready`` is low and ``res_valid`` and ``lvl_valid`` are low. SRAM contents
+are not cleared, and every packet, CU, record and level packet in flight is
+lost.

@@ -1,0 +1,32 @@
+kind = "block"
+kit = "asap7"
+
+# twice the estimate of 26,000 cells per lane
+cells = 52000
+
+[limits]
+# half of the 2% drop per rail, the top taking the rest
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeram7_64x256 = 0.7
+fakeregfile_128x64 = 0.4
+fakeregfile_64x64 = 0.4
+
+# core clock, 1.125 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift, 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
