@@ -152,8 +152,9 @@ reconstruction index::
 
 ``D`` is the coefficient error scaled to the sample domain, so the cost unit is
 one squared sample step shifted right by ``cshift``. ``rate[q][m]`` is an
-8-bit entry of the configured table in 1/16 bit. A branch metric whose value
-before the limit exceeds 65535 is clipped, which sets the candidate's
+8-bit entry of the configured table in 1/16 bit. All four branch metrics are
+formed at every step, whether or not their states are reachable. One whose
+value before the limit exceeds 65535 is clipped, which sets the candidate's
 saturation flag.
 
 Revision A1 doubles ``R`` for quarter candidates (4 to 7). Because
@@ -249,7 +250,8 @@ and applies the inverse transform of H.266 (VVC), clause 8.7.4.1, with
 ``nonZeroW = Kw`` and ``nonZeroH = Kh``: the vertical transform of each of the
 ``Kw`` columns, ``g = clip16((e + 64) >> 7)``, the horizontal transform of each
 row, and ``res = (r + 512) >> 10`` for a bit depth of 10. The inverse kernels
-are the transposes of the forward ones.
+are the transposes of the forward ones. The level packet carries the low 16
+bits of ``res``, which holds every value that a 10-bit residual can give.
 
 Energies
 --------

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+set of cases came later from a reading of the plan against the requirements.
+Each finding below has its failing case, its severity, the fix that the plan
+or the specification took, and the test or run that covers it. The column
+"state" says whether that test or run exists and passes at the commit named in
+the README.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R1
+     - Lane 0 holds CU n's winner while ``lvl_ready`` is low, takes a candidate
+       of CU n+1 and its traceback overwrites ``u_lvl``. Costs named only by
+       candidate mix CUs of different sizes.
+     - high
+     - ``cost_data`` carries the slot tag, every lane that kept a candidate
+       gets ``sel_``, and a lane starts no candidate of a later CU while
+       ``u_lvl`` holds an earlier one.
+     - bench runs ``backpressure`` and ``mixed_sizes``
+     - open
+   * - R2
+     - A 16x16 CU with +200 in its left half has a kept cost near 5.1 million.
+       Renormalized 20-bit metrics lose it and the candidate wins on its
+       remainder alone.
+     - high
+     - One cost unit set by ``cshift``, relative metrics with the
+       renormalization folded into the branch metrics, and a 32-bit
+       saturating offset register.
+     - model test of relative against absolute metrics, bench run
+       ``saturate``
+     - open
+   * - R3
+     - 32x32 CU, candidate 0, rows alternating +-40: most of the energy falls
+       in zeroed 32-point outputs and SBT wrongly beats the full block.
+     - high
+     - The descriptor carries the kept energy and the lane adds
+       ``max(E_kept - E_kc, 0)``.
+     - model test, bench run ``zeroed32``
+     - open
+   * - R4
+     - Mask 0xF0 with an 8x8 CU, or mask 0: nothing is issued and ``decide``
+       waits forever.
+     - high
+     - The valid set is formed from the header, an empty set skips the
+       broadcast and gives a full-block record at once.
+     - bench run ``empty_sets``
+     - open
+   * - R5
+     - With ``lvl_ready`` low, records and ``sel_`` keep forming and nothing
+       bounds what waits in ``decide``.
+     - high
+     - A CU is broadcast only when ``decide`` has a free record slot.
+     - bench run ``backpressure``
+     - open
+   * - R6
+     - Add, compare and select take about 0.82 ns at SS in RVT cells.
+     - high
+     - The loop is two additions, a difference and a select, built in LVT and
+       SLVT, with no renormalization inside it.
+     - placement timing of the lane, trellis loop reported by path
+     - open
+   * - R7
+     - The throughput figure counted only multiplies.
+     - medium
+     - The figure counts the trellis and latency, the trellis follows pass 2,
+       halves go first.
+     - bench figures ``cu16_cycles`` and ``multipliers``
+     - open
+   * - R8
+     - A QP change between CUs drains the lanes.
+     - medium
+     - QP, lambda, shift and mask travel with each CU, and only a rate-table
+       change waits for idle lanes.
+     - bench run ``qp_change``
+     - open
+   * - R9
+     - A reset edge loses a beat, gated units miss the reset, and the
+       configuration has no reset value.
+     - medium
+     - Port registers take ``rst_n`` from the pin, reset is ORed into every
+       clock-gate enable, configuration resets to zero.
+     - bench run ``resets``, four-state reset check
+     - open
+   * - R10
+     - Synthesis drops a constant bit-63 register, so A1 would wire the flag
+       straight to the pin.
+     - medium
+     - Bit 63 is a kept register that loads 0 with each record.
+     - bench checks bit 63 of every record, structure of the netlist
+     - open
+   * - R11
+     - Two 64x256 SRAMs stacked are 93.6 um tall, more than half the lane.
+     - medium
+     - Stack from the north edge, upper FN and lower S, pin edges east.
+     - floorplan check of the lane
+     - open
+   * - R12
+     - The A1 saturation route of about 320 um has no repeaters.
+     - medium
+     - Spare buffers and inverters every 100 um along the spine, ``cost_sat``
+       from a port register.
+     - A1 sign-off, electrical
+     - open
+   * - R13
+     - A point inside ``u_res0`` is 28 um from any cell site, so a 15 um reach
+       over every lane point cannot hold.
+     - low
+     - Reach is measured over the standard-cell sites.
+     - spare check of the lane
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - S1
+     - Mask with candidate 0 only: lanes that get no descriptor never free
+       their residual buffer, and the third CU is never broadcast.
+     - high
+     - ``dispatch`` ends each CU's descriptors with an end-of-candidates beat,
+       and a lane frees the buffer after it and after its own last read.
+     - bench run ``mixed_sizes`` (single-candidate mask over many CUs)
+     - open
+   * - S2
+     - A lane holds CU0's half in ``u_lvl``, runs ahead into CU1, and its
+       engine, trellis, traceback and emit wait on each other.
+     - high
+     - A lane starts a candidate only when ``u_lvl`` is free or holds the
+       same CU and no emit is pending, so every started candidate finishes
+       without an emit, and an emit runs between candidates.
+     - bench runs ``mixed_sizes`` and ``backpressure``
+     - open
+   * - S3
+     - A configuration packet accepted while earlier CUs wait in the CU buffer
+       changes their QP or rate tables.
+     - high
+     - The configuration is copied into the CU's slot when its header is
+       accepted, and a rate-table beat waits until the CU buffer is empty and
+       the lanes are idle.
+     - bench run ``qp_change``
+     - open
+   * - S4
+     - Records in CU order break the 6-cycle record limit when an 8x8 CU
+       follows a 32x32 one.
+     - high
+     - Records leave as soon as their CU is decided, carrying the CU tag,
+       and only level packets keep CU order.
+     - bench run ``mixed_sizes``, assertion in ``decide``
+     - open
+   * - S5
+     - The locked cycle goal scales the whole figure by ``N_MULT / 8``, so 9
+       to 12 multipliers fail it although they are faster.
+     - medium
+     - The engine takes 4 or 8 multipliers, for which the scaled goal is
+       sound. The goal itself is a locked limit and is not changed here.
+     - bench figures
+     - open
