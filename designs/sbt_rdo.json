@@ -1,0 +1,75 @@
+{
+  "top": "sbt_rdo",
+  "files": [
+    "rtl/common/sbt_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_res.sv",
+    "rtl/common/sram_cub.sv",
+    "rtl/common/rf_trp.sv",
+    "rtl/common/rf_lvl.sv",
+    "rtl/lane/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sbt_rdo_tb",
+    "files": [
+      "tb/sbt_rdo_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +seed=1 +multipliers=8",
+      "+test=cases +seed=2",
+      "+test=full_rate +seed=3",
+      "+test=sparse +seed=4",
+      "+test=stall_res +seed=5",
+      "+test=stall_lvl +seed=6",
+      "+test=stall_both +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_phases +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_phases +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sbt_model.py",
+  "macros": [
+    "sbt_lane",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sbt_rdo.mk",
+    "sdc": [
+      "constraints/sbt_rdo_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cu16_cycles_at_8",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T H.266 (VVC), clause 8.7.4"
+    ]
+  }
+}

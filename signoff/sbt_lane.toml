@@ -1,0 +1,47 @@
+include = "signoff/sbt_lane.limits.toml"
+design = "designs/sbt_lane.json"
+
+[files]
+synth = "build/sbt_lane/1_synth.v"
+def = "build/sbt_lane/6_final.def"
+gds = "build/sbt_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbt_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbt_lane_shift.sdc"]
+
+# Every lane port is registered inside the lane, so 60% of the period is left to the top's side of each path.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement"
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["macros/fakeregfile_64x64.sv"]

@@ -1,0 +1,57 @@
+include = "signoff/sbt_rdo.limits.toml"
+design = "designs/sbt_rdo.json"
+
+# the lane's timing views, one for each corner; an early run may point all three at a placed lane's view
+[vars]
+lane_slow = "build/sbt_lane/sbt_lane_slow.lib"
+lane_typical = "build/sbt_lane/sbt_lane_typical.lib"
+lane_fast = "build/sbt_lane/sbt_lane_fast.lib"
+
+[files]
+synth = "build/sbt_rdo/1_synth.v"
+def = "build/sbt_rdo/6_final.def"
+gds = "build/sbt_rdo/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbt_rdo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbt_rdo_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement"
+
+[[macro]]
+name = "sbt_lane"
+lef = "build/sbt_lane/sbt_lane.lef"
+gds = "build/sbt_lane/6_final.gds"
+lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["macros/fakeregfile_64x64.sv"]
