@@ -370,7 +370,7 @@ module sbt_rdo (
     .wmask ({64{1'b1}})
   );
 
-  // scan chains are stitched after placement
-  assign scan_out = 36'd0;
+  // lane chains pass through, top chains 32 to 35 are stitched after placement
+  assign scan_out = {4'd0, lane_scan_out};
 
 endmodule
