@@ -157,11 +157,15 @@ lane descriptors    several ready lanes              the lowest-numbered ready l
 Reset
 -----
 
-``rst_n`` low for at least 4 cycles resets the block. While it is low and for
-3 cycles after it rises, ``cu_ready``, ``res_valid`` and ``lvl_valid`` are
-low, so no port accepts or offers a transfer while the logic behind it is in
-reset. The first beat can be accepted in the fourth cycle after ``rst_n``
-rises. A reset ends every packet, CU, record and level packet in flight and
+``rst_n`` low for at least 4 cycles resets the block. The outputs are
+registered, so they fall at the first rising edge that samples ``rst_n`` low.
+From then until the third rising edge after ``rst_n`` rises, ``cu_ready``,
+``res_valid`` and ``lvl_valid`` are low, so no port accepts or offers a
+transfer while the logic behind it is in reset. A beat that meets
+``cu_ready`` at the first edge that samples ``rst_n`` low is not taken by the
+input register, which is reset from the pin, and is lost with the rest of its
+packet. The first beat can be accepted at the fourth rising edge after
+``rst_n`` rises. A reset ends every packet, CU, record and level packet in flight and
 sets the configuration and rate tables to zero, so a configuration packet must
 come before the first CU that should have a valid candidate. SRAM contents are
 not cleared. There is one clock domain, so there is no partial reset.

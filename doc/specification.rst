@@ -350,7 +350,97 @@ top take ``rst_n`` straight from the pin. Internally the reset is registered
 once at the top and once more at each lane's boundary. Control registers are
 reset and datapath registers are not, and the reset is ORed into every
 clock-gate enable so that gated units see it. The minimum reset length is 4
-cycles. While ``rst_n`` is low and for 3 cycles after it rises,
-``cu_ready`` is low and ``res_valid`` and ``lvl_valid`` are low. SRAM contents
+cycles. The interface specification gives the cycles in which the port
+handshakes are held off. SRAM contents
 are not cleared, and every packet, CU, record and level packet in flight is
 lost.
+
+Clocking
+--------
+
+There is one clock, ``clk``, with no divided or generated clock, so the design
+has no clock-domain crossing. Each level has its own clock tree from its
+``clk`` pin. The SRAM clock pins are leaves of the register tree and are not
+balanced on a separate macro tree. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, one for each unit that idles, with the test enable on
+``scan_en``. The scan shift mode runs the same clock at 10 ns with
+``scan_en`` held high.
+
+=================  ========  ===========  ==========
+mode               period    uncertainty  scan_en
+=================  ========  ===========  ==========
+``func``           888.8 ps  25 ps setup  0
+                               8 ps hold
+``shift``          10 ns     25 ps setup  1
+                               8 ps hold
+=================  ========  ===========  ==========
+
+Every flip-flop is a scan flip-flop. The chains are stitched by placement
+after a first global placement: eight chains a lane on ``scan_in[7:0]`` and
+``scan_out[7:0]``, and four at the top on bits 32 to 35 of the top's scan
+ports. Each chain is within 10% of its level's mean length.
+
+Port budgets
+------------
+
+The top's budgets count from the mean clock arrival at the registers: 400 ps
+for the CU stream, 355 ps for the result record and 445 ps for the level
+stream, in both directions of each handshake, and 400 ps for the reset and
+scan ports in functional mode. In scan shift every port has 40% of the 10 ns
+period. The lane's budgets are the project's own. Each lane port is
+registered inside the lane, so a lane input has the time left after the top's
+launching register and the route along the spine. The first budgets give 60%
+of the period to the outside for inputs and outputs, which leaves 355 ps inside
+the lane for the pin-to-register path, and are confirmed by flat timing.
+
+Floorplan
+---------
+
+The four lanes stand in a row, west to east, north of a spine along the top's
+south edge, all in R0 with their pins on their south edges facing the spine.
+The channels between lanes are at most 10 um wide and hold no cells. The top
+has a west column with ``u_cub0`` and ``u_cub1`` stacked, pin edges west,
+facing the logic of ``cu_in`` and ``dispatch``. The spine carries the
+broadcast and the lane interfaces, with ``decide`` at its east end. An east
+column holds ``u_ofifo0`` and ``u_ofifo1`` with pin edges east, facing the
+output logic and the east ports. The CU stream enters on the west edge, the
+records and level stream leave on the east edge, and ``clk`` enters at the
+centre of the south edge.
+
+Inside a lane, ``u_res0`` and ``u_res1`` stack against the west edge from the
+north edge down, ``u_res0`` mirrored (FN) and ``u_res1`` rotated (S), so that
+both pin edges face east and meet at their shared edge. The multipliers sit
+around ``u_trp0`` and ``u_trp1`` east of them, the quantizer lies between the
+engine and ``u_lvl``, and ``u_lvl`` is near the ``out_`` pins. Every SRAM pin
+edge has a channel for its hold buffers. Lane pins are on M3 and M5, grouped by
+interface in spine order.
+
+The lane outline follows from 56% utilization of the synthesized area, where
+utilization counts standard cells with spares, taps, tree and repair buffers,
+and macros, over the core. The macros of a lane take 3,908 um2 (two 33.25 x
+46.8 um, two 8.36 x 33.6 um and one 8.36 x 28 um). The first outline, from
+about 3,900 um2 of cells, is 83.5 x 167 um.
+
+Layers and power
+----------------
+
+Lanes route on M1 to M5 and the top on M1 to M7. The lane grid has M1 and M2
+rails and M5 straps that cross the SRAMs' M4 supply stripes, with its supply
+pins on M5. The top grid adds M5 straps in its own rows and M6 and M7 straps
+over the whole die, which join the lanes' M5 pins, with its supply pins on
+M7. The static drop of each rail is shared as 1.0% at the lane and 1.0% at
+the top, 2% in all. Macro power is 1.0 mW for each fakeram_256x128, 0.7 mW
+for each fakeram7_64x256 and 0.4 mW for each fakeregfile.
+
+Cells and spares
+----------------
+
+RVT is the base library, with LVT and SLVT where timing needs them, and SLVT is
+at most 28% of the cells at each level. Spares are at least 3% of the cell
+area at each level: inverters, buffers, NAND2, NOR2, AO22, XOR2 and scan
+flip-flops, the flip-flops on clock leaves and chains. Every standard-cell site
+of a lane lies within 15 um of a spare of each type. Reach is measured over
+the sites because macros hold none. Extra spares cluster near the quantizer's
+lambda register in each lane and near ``decide`` at the top, and spare
+buffers and inverters stand every 100 um along the spine for the long routes
+of revision A1.
