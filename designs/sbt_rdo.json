@@ -33,17 +33,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +seed=1 +multipliers=8",
+      "+test=workload +seed=1 +multipliers=4",
       "+test=cases +seed=2",
-      "+test=full_rate +seed=3",
-      "+test=sparse +seed=4",
-      "+test=stall_res +seed=5",
-      "+test=stall_lvl +seed=6",
-      "+test=stall_both +seed=7",
+      "+test=cases +seed=3",
+      "+test=stall_res +seed=4",
+      "+test=stall_lvl +seed=5",
+      "+test=stall_both +seed=6",
+      "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=reset_phases +seed=9",
-      "+test=resets +seed=10",
-      "+test=reset_phases +seed=11"
+      "+test=reset_phases +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 package sbt_pkg;
 
   // multipliers per transform engine
-  localparam int N_MULT = 8;
+  localparam int N_MULT = 4;
 
   // broadcast beat kinds
   localparam logic [1:0] BC_RES = 2'd0;
