@@ -178,3 +178,44 @@ Second review
        sound. The goal itself is a locked limit and is not changed here.
      - bench figures
      - open
+
+Changes after the first synthesis
+---------------------------------
+
+The first synthesis gave 34,278 lane cells at four multipliers against an
+estimate of 26,000, of which 9,685 held the trellis step record in flip-flops.
+The record moved into ``u_trp1``, which the emit uses only while no candidate
+can run. The change was reviewed in the same way, from the requirements and
+the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - C1
+     - CU 16x8 with mask 0xFF at eight multipliers: lane 0 runs candidate 0
+       (Nc 64) and then candidate 4. Without a rule, candidate 4's trellis
+       writes words 0 to 8 of the record before candidate 0's traceback has
+       read them, and the emitted levels are wrong while the record is right.
+     - high
+     - The trellis takes its first coefficient only after the previous
+       traceback has read the whole record, with an assertion on every
+       record write.
+     - assertion in the lane, bench runs at four multipliers (at eight the
+       bench is not run)
+     - open
+   * - C2
+     - A release that arrives while the traceback of its CU still runs frees
+       ``u_lvl``, and a candidate of the next CU starts while the old
+       traceback keeps writing ``u_lvl``.
+     - medium
+     - A release waits, as an emit does, until the traceback of its CU has
+       ended.
+     - assertion in the lane, bench runs ``stall_lvl`` and ``cases``
+     - open

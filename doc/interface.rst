@@ -146,6 +146,9 @@ rate table          a table beat and CUs in the      the beat waits until the CU
                     a held candidate                 until the held one is emitted or released
 ``u_lvl``           a traceback and an emit of the   the emit waits for the traceback
                     same CU
+``u_trp1``          a trellis or traceback and an    never meet: an emit waits for the traceback,
+                    emit                             and no candidate starts while an emit is
+                                                     pending
 transform engine    forward work and an emit         the emit waits for the end of the running
                                                      candidate, then runs before the next
 output FIFO         two lanes with an emit           the lane of the older CU is taken first

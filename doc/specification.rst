@@ -329,6 +329,16 @@ pass from ``u_lvl`` into ``u_trp1``, frees ``u_lvl``, and runs the horizontal
 pass, streaming the reconstructed residual. Forward work resumes after the
 emit.
 
+The trellis keeps its per-step record (``t0``, the sign and the four decision
+bits, 20 bits) in ``u_trp1``, two steps a word: step ``i`` in word
+``i >> 1``, at bits 19:0 when ``i`` is even and bits 51:32 when it is odd.
+The emit uses ``u_trp1`` only while no candidate can run, so the two uses
+never meet. The trellis of a candidate takes its first coefficient only after
+the traceback of the previous candidate has read the whole record. An emit
+and a release both wait until the traceback of that CU has ended, so a
+released traceback never writes ``u_lvl`` after it has passed to another
+CU.
+
 Throughput
 ----------
 

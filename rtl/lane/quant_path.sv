@@ -42,6 +42,16 @@ module quant_path (
   output logic [5:0]   held_qp,
   output logic [7:0]   held_tag,
 
+  output logic         step_wen,
+  output logic [6:0]   step_waddr,
+  output logic [63:0]  step_wdata,
+  output logic [63:0]  step_wmask,
+  output logic         step_ren,
+  output logic [6:0]   step_raddr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]  step_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   output logic         qp_busy,
   output logic         tb_busy
 );
@@ -80,7 +90,7 @@ module quant_path (
   assign job_active_next = job_start || (job_active && !result_valid);
   assign coef_open_next = job_start || (coef_open && !(coef_accept && coef_last));
 
-  // The next candidate's trellis overwrites the step store, so coefficients
+  // The next candidate's trellis overwrites the step memory, so coefficients
   // wait until the traceback has read it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,10 +168,11 @@ module quant_path (
   logic [8:0]  end_count;
   logic [31:0] offset;
   logic        offset_saturated;
-  logic [7:0]  read_step;
-  logic [14:0] read_t0;
-  logic        read_sign;
-  logic [3:0]  read_decision;
+  logic        step_write;
+  logic [7:0]  step_index;
+  logic [14:0] step_t0;
+  logic        step_sign;
+  logic [3:0]  step_decision;
 
   trellis u_trellis (
     .clk              (quant_clk),
@@ -181,11 +192,42 @@ module quant_path (
     .offset           (offset),
     .offset_saturated (offset_saturated),
     .active           (trellis_active),
-    .read_step        (read_step),
-    .read_t0          (read_t0),
-    .read_sign        (read_sign),
-    .read_decision    (read_decision)
+    .step_write       (step_write),
+    .step_index       (step_index),
+    .step_t0          (step_t0),
+    .step_sign        (step_sign),
+    .step_decision    (step_decision)
   );
+
+  // step memory port
+  // Two steps share a word of u_trp1. Step i sits in word i / 2, at bits 19:0
+  // when i is even and at bits 51:32 when it is odd.
+  logic [19:0] step_entry;
+  logic        read_enable;
+  logic [7:0]  read_step;
+  logic        read_half;
+  logic [19:0] read_entry;
+  logic [14:0] read_t0;
+  logic        read_sign;
+  logic [3:0]  read_decision;
+
+  assign step_entry = {step_decision, step_sign, step_t0};
+  assign step_wen = step_write;
+  assign step_waddr = step_index[7:1];
+  assign step_wdata = {12'd0, step_entry, 12'd0, step_entry};
+  assign step_wmask = {12'd0, {20{step_index[0]}}, 12'd0, {20{!step_index[0]}}};
+
+  assign step_ren = read_enable;
+  assign step_raddr = read_step[7:1];
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_half <= read_step[0];
+    end
+  end
+
+  assign read_entry = read_half ? step_rdata[51:32] : step_rdata[19:0];
+  assign {read_decision, read_sign, read_t0} = read_entry;
 
   // candidate cost
   logic [31:0] result_cost;
@@ -249,6 +291,7 @@ module quant_path (
     .step_total      (end_count),
     .first_index     (first_index),
     .second_index    (second_index),
+    .read_enable     (read_enable),
     .read_step       (read_step),
     .read_t0         (read_t0),
     .read_sign       (read_sign),
@@ -287,6 +330,13 @@ module quant_path (
     .held_qp         (held_qp),
     .held_tag        (held_tag)
   );
+
+  // a traceback and a trellis never meet in the step memory
+  always_ff @(posedge clk) begin
+    if (rst_n && step_wen) begin
+      assert (!step_ren && !tb_busy);
+    end
+  end
 
   // interface rules of the lane controller
   always_ff @(posedge clk) begin

@@ -273,16 +273,53 @@ module sbt_lane
     .wmask (trp0_wmask)
   );
 
+  // u_trp1 shared with the trellis steps
+  // The quantizer path owns the memory while qp_busy is high, and an emit
+  // starts only after qp_busy has fallen. That register alone selects the
+  // driver, so the start logic of the lane controller stays off the pins.
+  logic        step_wen;
+  logic [6:0]  step_waddr;
+  logic [63:0] step_wdata;
+  logic [63:0] step_wmask;
+  logic        step_ren;
+  logic [6:0]  step_raddr;
+  logic        trp1_mux_ren;
+  logic [6:0]  trp1_mux_raddr;
+  logic        trp1_mux_wen;
+  logic [6:0]  trp1_mux_waddr;
+  logic [63:0] trp1_mux_wdata;
+  logic [63:0] trp1_mux_wmask;
+
+  assign trp1_mux_ren = qp_busy ? step_ren : trp1_ren;
+  assign trp1_mux_raddr = qp_busy ? step_raddr : trp1_raddr;
+  assign trp1_mux_wen = qp_busy ? step_wen : trp1_wen;
+  assign trp1_mux_waddr = qp_busy ? step_waddr : trp1_waddr;
+  assign trp1_mux_wdata = qp_busy ? step_wdata : trp1_wdata;
+  assign trp1_mux_wmask = qp_busy ? step_wmask : trp1_wmask;
+
   rf_trp u_trp1 (
     .clk   (clk),
-    .ren   (trp1_ren),
-    .raddr (trp1_raddr),
+    .ren   (trp1_mux_ren),
+    .raddr (trp1_mux_raddr),
     .rdata (trp1_rdata),
-    .wen   (trp1_wen),
-    .waddr (trp1_waddr),
-    .wdata (trp1_wdata),
-    .wmask (trp1_wmask)
+    .wen   (trp1_mux_wen),
+    .waddr (trp1_mux_waddr),
+    .wdata (trp1_mux_wdata),
+    .wmask (trp1_mux_wmask)
   );
+
+  // one driver a cycle
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!((trp1_ren || trp1_wen) && (step_ren || step_wen)));
+      if (step_ren || step_wen) begin
+        assert (qp_busy);
+      end
+      if (trp1_ren || trp1_wen) begin
+        assert (!qp_busy);
+      end
+    end
+  end
 
   // quantizer, trellis, cost and level store
   logic               q_cost_valid;
@@ -338,7 +375,14 @@ module sbt_lane
     .lvl_rd_index (lvl_rd_index),
     .lvl_rd_level (lvl_rd_level),
     .lvl_rd_q     (lvl_rd_q),
-    .lvl_free     (lvl_release || emit_lvl_free)
+    .lvl_free     (lvl_release || emit_lvl_free),
+    .step_wen     (step_wen),
+    .step_waddr   (step_waddr),
+    .step_wdata   (step_wdata),
+    .step_wmask   (step_wmask),
+    .step_ren     (step_ren),
+    .step_raddr   (step_raddr),
+    .step_rdata   (trp1_rdata)
   );
 
   // cost port registers

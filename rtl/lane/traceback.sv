@@ -8,6 +8,7 @@ module traceback (
   input  logic [7:0]   first_index,
   input  logic [7:0]   second_index,
 
+  output logic         read_enable,
   output logic [7:0]   read_step,
   input  logic [14:0]  read_t0,
   input  logic         read_sign,
@@ -58,6 +59,9 @@ module traceback (
   end
 
   // step reader
+  // The steps are read in a fixed descending order, so the next address
+  // never waits for the entry just read. The entry arrives one cycle after
+  // its read, as the step memory has one cycle of read latency.
   logic       reading;
   logic       reading_next;
   logic [7:0] walk_count;
@@ -71,6 +75,8 @@ module traceback (
       reading <= reading_next;
     end
   end
+
+  assign read_enable = reading;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -97,11 +103,8 @@ module traceback (
   assign walk_column = walk_count >> height_log_q;
   assign walk_index = raster_walk_q ? walk_count : ((walk_row << width_log_q) | walk_column);
 
-  // registered step entry
+  // step entry from the memory
   logic        entry_valid;
-  logic [14:0] entry_t0;
-  logic        entry_sign;
-  logic [3:0]  entry_decision;
   logic [7:0]  entry_index;
 
   always_ff @(posedge clk) begin
@@ -113,9 +116,6 @@ module traceback (
   end
 
   always_ff @(posedge clk) begin
-    entry_t0 <= read_t0;
-    entry_sign <= read_sign;
-    entry_decision <= read_decision;
     entry_index <= walk_index;
   end
 
@@ -127,7 +127,7 @@ module traceback (
   logic [1:0] previous_state;
   logic       step_parity;
 
-  assign step_upper = entry_decision[walk_state];
+  assign step_upper = read_decision[walk_state];
   assign previous_state = {walk_state[0], step_upper};
   assign step_parity = walk_state[1] ^ step_upper;
 
@@ -159,8 +159,8 @@ module traceback (
   always_ff @(posedge clk) begin
     level_quantizer <= walk_state[0];
     level_parity <= step_parity;
-    level_t0 <= entry_t0;
-    level_sign <= entry_sign;
+    level_t0 <= read_t0;
+    level_sign <= read_sign;
     level_index <= entry_index;
   end
 

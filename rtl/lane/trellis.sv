@@ -19,10 +19,11 @@ module trellis (
   output logic         offset_saturated,
   output logic         active,
 
-  input  logic [7:0]   read_step,
-  output logic [14:0]  read_t0,
-  output logic         read_sign,
-  output logic [3:0]   read_decision
+  output logic         step_write,
+  output logic [7:0]   step_index,
+  output logic [14:0]  step_t0,
+  output logic         step_sign,
+  output logic [3:0]   step_decision
 );
 
   localparam logic [19:0] INF = 20'h40000;
@@ -192,15 +193,10 @@ module trellis (
     path_metric[3] <= start ? INF : acs_metric[3];
   end
 
-  // per-step store for the traceback
-  // The decisions are registered before the store to keep its 256 rows off
-  // the loop.
+  // step entries for the traceback
+  // The decisions are registered before they leave, so that the step memory
+  // and its multiplexer stay off the loop.
   logic [8:0]  step_count;
-  logic        step_write;
-  logic [7:0]  step_index;
-  logic [3:0]  step_decision;
-  logic [14:0] step_t0;
-  logic        step_sign;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -224,21 +220,6 @@ module trellis (
     step_t0 <= loop_t0;
     step_sign <= loop_sign;
   end
-
-  step_store u_step_store (
-    .clk            (free_clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .write_valid    (step_write),
-    .write_step     (step_index),
-    .write_t0       (step_t0),
-    .write_sign     (step_sign),
-    .write_decision (step_decision),
-    .read_step      (read_step),
-    .read_t0        (read_t0),
-    .read_sign      (read_sign),
-    .read_decision  (read_decision)
-  );
 
   // end state and metric
   logic end_pending;
