@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+LEVELS = sbt_lane sbt_rdo
+STAGES = synth floorplan grid gplace place equivalence
+LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
+
+# the levels share build folders and the thread budget, so their makes run one at a time
+.NOTPARALLEL:
+
+.PHONY: all $(STAGES) abstract
+all: place
+
+$(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
+abstract: sbt_lane-abstract
+
+# each level's stages run in a make of their own, with the level's settings
+LEVEL_TARGETS = $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) abstract,$(level)-$(stage)))
+.PHONY: $(LEVEL_TARGETS)
+$(LEVEL_TARGETS):
+	+$(LEVEL_MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+
+# the top places its lanes from the lane's abstract
+$(addprefix sbt_rdo-,floorplan grid gplace place equivalence): sbt_lane-abstract
+
+# checks of every landing
+CI = build/ci
+CI_STEPS = ci-bench-lane ci-bench-top ci-flow ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-spares ci-vt
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench-lane:
+	signoff run signoff/sbt_lane.toml --only lock,design,bench --out $(CI)/sbt_lane_bench
+ci-bench-top:
+	signoff run signoff/sbt_rdo.toml --only lock,design,bench --out $(CI)/sbt_rdo_bench
+ci-flow: sbt_lane-gplace
+ci-equivalence: sbt_lane-equivalence
+ci-early-lane: sbt_lane-gplace
+	signoff run signoff/sbt_lane.toml --early build/sbt_lane/3_1_gplace.def --out $(CI)/sbt_lane_early
+ci-early-top: sbt_rdo-synth
+	signoff run signoff/sbt_rdo.toml --early build/sbt_rdo/1_synth.v --out $(CI)/sbt_rdo_early
+ci-floorplan: sbt_lane-gplace
+	python3 scripts/check_floorplan.py --level lane --def build/sbt_lane/3_1_gplace.def --settings flow/sbt_lane.mk
+ci-spares: sbt_lane-gplace
+	python3 scripts/check_spares.py --level lane --def build/sbt_lane/3_1_gplace.def
+ci-vt: sbt_lane-gplace sbt_rdo-synth
+	python3 scripts/check_vt_share.py build/sbt_lane/3_1_gplace.def
+	python3 scripts/check_vt_share.py build/sbt_rdo/1_synth.v

@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# the timing view is written in a session of its own, from constraints without
+# the driving cells of the inputs, which would otherwise count into every arc
+# and show the level above too little hold
+set source [open $::env(SDC_FILE)]
+set view_sdc $build/abstract.sdc
+set out [open $view_sdc w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $out $line
+  }
+}
+close $source
+close $out
+set ::env(SDC_FILE) $view_sdc
+
+# one corner a session, since with several loaded every view takes the slow
+# corner's clock-to-output
+set corner $::env(VIEW_CORNER)
+set ::env(LIB_FILES) $::env(VIEW_LIB_FILES)
+load_stage 3_2_place
+estimate_parasitics -placement
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

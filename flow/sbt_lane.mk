@@ -1,0 +1,45 @@
+# synthesis
+export SOURCES ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+export SDC_FILE ?= constraints/sbt_lane_func.sdc
+export MACROS = fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64
+export BLACKBOX =
+export BLOCKS =
+export KEEP_CELLS = *u_icg
+export SYNTH_EFFORT = medium
+export SYNTH_LATE_DERATE = 1.10
+# registers that revision A1 rewires, which must survive although A0 holds them constant
+export KEPT_REGISTERS = u_quant.u_quantizer.lambda_q[16]
+export SYNTH_UNIT_NAMES = 0
+
+# floorplan
+# the outline holds the placed lane above 56% with a margin of a point, and the
+# clock tree and hold buffers that come later only raise it
+export CORE_UTILIZATION = 57
+export CORE_ASPECT_RATIO = 2
+export CORE_MARGIN = 1.08
+export SPARE_SHARE = 0.035
+export REPAIR_SHARE = 0.03
+export TAP_DISTANCE = 25
+export ENGINE_CHANNEL = 22
+export MACRO_CHANNEL = 6
+export CHANNEL_DENSITY = 40
+export MACRO_HALO = 1.08
+export PORT_DEPTH = 12
+export PIN_CORNER = 2
+export PIN_GROUP_GAP = 0.5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# power grid
+export PDN_TCL = flow/pdn_lane.tcl
+
+# scan and spares
+export SCAN_CHAINS = 8
+export SCAN_FIRST_PORT = 0
+export SPARE_REACH = 15
+export SPARE_CLUSTER = *u_quantizer.lambda_q*
+export SPARE_CLUSTER_GROUPS = 4
+export SPINE_SPARE_PITCH =
+
+# placement
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,49 @@
+# synthesis
+export SOURCES ?= $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+export SDC_FILE ?= constraints/sbt_rdo_func.sdc
+export MACROS = fakeram_256x128 fakeregfile_128x64
+export BLACKBOX = sbt_lane
+export BLOCKS = sbt_lane
+export KEEP_CELLS = *u_icg
+export SYNTH_EFFORT = medium
+export SYNTH_LATE_DERATE = 1.10
+# registers that revision A1 rewires, which must survive although A0 holds them constant
+export KEPT_REGISTERS = u_decide.res_flag_q
+export SYNTH_UNIT_NAMES = 1
+
+# floorplan
+export CORE_MARGIN = 1.08
+export WEST_STRIP = 12
+export EAST_STRIP = 8
+export DECIDE_STRIP = 8
+export COLUMN_GAP = 3
+export SPINE_HEIGHT = 14
+export LANE_CHANNEL = 5
+export UNIT_REGIONS = 1
+export MACRO_CHANNEL = 5
+export CHANNEL_DENSITY = 40
+export TAP_DISTANCE = 25
+# half the lane channel, so that no row, tap or cell stands between the lanes
+export MACRO_HALO = 2.7
+export PIN_CORNER = 3
+export PIN_GROUP_GAP = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL = flow/pdn_top.tcl
+
+# scan and spares
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 32
+export SPARE_SHARE = 0.035
+export SPARE_REACH = 30
+export SPARE_CLUSTER = *u_decide*
+export SPARE_CLUSTER_GROUPS = 4
+export SPINE_SPARE_PITCH = 100
+
+# equivalence
+export EQUIVALENCE_RESET = rst_n
+
+# placement
+export PLACE_DENSITY = 0.55
