@@ -343,6 +343,17 @@ def case_fullwins():
     return stream
 
 
+def case_large_levels():
+    # large smooth residuals give coefficients above 4096, at every QP remainder and a shift that keeps branch metrics below the clip
+    stream = Stream(909, tag=0x50)
+    rnd = stream.rnd
+    for qp in (5, 11, 16, 23, 30, 41):
+        stream.config(qp, lambda_for(qp), 10, 0xFF, RATE_SOFT)
+        W, H = rnd.choice([(16, 16), (32, 16), (16, 32), (8, 16)])
+        stream.cu(region_rows(rnd, W, H, 900), full=NO_WIN)
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "qp_change": case_qp_change,
@@ -352,6 +363,7 @@ CASES = {
     "malformed": case_malformed,
     "mixed_sizes": case_mixed_sizes,
     "fullwins": case_fullwins,
+    "large_levels": case_large_levels,
 }
 
 

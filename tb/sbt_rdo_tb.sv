@@ -907,6 +907,10 @@ module sbt_rdo_tb;
     $display("FIGURE cu16_cycles %0d", cu16_cycles);
     $display("FIGURE multipliers %0d", multipliers);
     $display("FIGURE cu16_interval %0.1f", real'(latest - earliest) / real'(best_length - 1));
+
+    // throughput goal, scaled to eight multipliers
+    if (cu16_cycles * multipliers > 640 * 8)
+      report_error($sformatf("cu16_cycles %0d at %0d multipliers is over 640 scaled to eight", cu16_cycles, multipliers));
   endtask
 
   // pacing of a case: 0 full rate, 1 moderate, 2 sparse
@@ -967,7 +971,7 @@ module sbt_rdo_tb;
     if (random_state == 0) random_state = 1;
     $display("test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);
 
-    small_cases = '{"qp_change", "empty_sets", "saturate", "zeroed32", "malformed", "mixed_sizes", "fullwins"};
+    small_cases = '{"qp_change", "empty_sets", "saturate", "zeroed32", "malformed", "mixed_sizes", "fullwins", "large_levels"};
     if ($value$plusargs("case=%s", case_name)) small_cases = '{case_name};
     idle_percent = 20;
     idle_max = 6;
