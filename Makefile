@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+include tools/tools.mk
+
 LEVELS = sbt_lane sbt_rdo
 STAGES = synth floorplan grid gplace place equivalence
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
@@ -25,7 +27,7 @@ $(addprefix sbt_rdo-,floorplan grid gplace place equivalence): sbt_lane-abstract
 
 # checks of every landing
 CI = build/ci
-CI_STEPS = ci-bench-lane ci-bench-top ci-flow ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-spares ci-vt
+CI_STEPS = ci-tests ci-reset ci-bench-lane ci-bench-top ci-flow ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-spares ci-vt ci-scan-lane
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -40,7 +42,7 @@ ci:
 ci-bench-lane:
 	signoff run signoff/sbt_lane.toml --only lock,design,bench --out $(CI)/sbt_lane_bench
 ci-bench-top:
-	signoff run signoff/sbt_rdo.toml --only lock,design,bench --out $(CI)/sbt_rdo_bench
+	signoff run signoff/sbt_rdo.toml --only lock,design,bench,coverage,mutants --out $(CI)/sbt_rdo_bench
 ci-flow: sbt_lane-gplace
 ci-equivalence: sbt_lane-equivalence
 ci-early-lane: sbt_lane-gplace
@@ -54,3 +56,20 @@ ci-spares: sbt_lane-gplace
 ci-vt: sbt_lane-gplace sbt_rdo-synth
 	python3 scripts/check_vt_share.py build/sbt_lane/3_1_gplace.def
 	python3 scripts/check_vt_share.py build/sbt_rdo/1_synth.v
+
+# model, generated cases and the own checks' failing inputs
+ci-tests:
+	python3 model/gen_cases.py --check
+	rm -rf $(CI)/cases && mkdir -p $(CI)/cases
+	python3 tests/gen_layout_cases.py $(CI)/cases/layout
+	diff -r $(CI)/cases/layout tests/cases/layout
+	python3 tests/gen_sim_check_cases.py $(CI)/cases/sim_checks
+	diff -r $(CI)/cases/sim_checks tests/cases/sim_checks
+	python3 -m pytest -q -p no:cacheprovider model tests
+
+ci-reset:
+	python3 scripts/reset_check.py --level sbt_lane --simulator '$(SIMULATE)'
+	python3 scripts/reset_check.py --level sbt_rdo --simulator '$(SIMULATE)'
+
+ci-scan-lane: sbt_lane-gplace
+	python3 scripts/scan_check.py --level sbt_lane --netlist build/sbt_lane/3_1_gplace.v --simulator '$(SIMULATE)'
