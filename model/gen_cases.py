@@ -347,10 +347,11 @@ def case_large_levels():
     # large smooth residuals give coefficients above 4096, at every QP remainder and a shift that keeps branch metrics below the clip
     stream = Stream(909, tag=0x50)
     rnd = stream.rnd
-    for qp in (5, 11, 16, 23, 30, 41):
+    # the large region moves over every candidate, so that each lane holds a winner
+    for cand, qp in enumerate((5, 11, 16, 23, 30, 41, 47, 35)):
         stream.config(qp, lambda_for(qp), 10, 0xFF, RATE_SOFT)
-        W, H = rnd.choice([(16, 16), (32, 16), (16, 32), (8, 16)])
-        stream.cu(region_rows(rnd, W, H, 900), full=NO_WIN)
+        W, H = rnd.choice([(16, 16), (32, 16), (16, 32), (32, 32)])
+        stream.cu(region_rows(rnd, W, H, 900, cand=cand), full=NO_WIN)
     return stream
 
 
