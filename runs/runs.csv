@@ -12,3 +12,4 @@ scan_pins,sbt_rdo,3_2_place,19254,2739.3,84.0,-55.0,-744.3,-5.4,,,working tree a
 scan_pins,sbt_rdo,3_2_place,19132,2733.7,84.0,21.9,0.0,-5.4,0.0966,,working tree after c68ea0d; top scan pins lowest on their edges
 scan_pins,sbt_lane,3_2_place,27183,4003.0,56.8,38.9,0.0,-11.1,0.0993,,working tree after c68ea0d; lane scan pins at the chains' feet; utilization target 57
 step_store,sbt_lane,1_synth,25826,3571.8,,,,,,,commit bd910cd; step record in u_trp1 (34388 cells before)
+trellis_loop,sbt_lane,3_2_place,,,,58.6,,,,,commit bd910cd; path-metric loop only
