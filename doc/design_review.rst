@@ -31,7 +31,7 @@ Plan review
        gets ``sel_``, and a lane starts no candidate of a later CU while
        ``u_lvl`` holds an earlier one.
      - bench runs ``backpressure`` and ``mixed_sizes``
-     - open
+     - passes
    * - R2
      - A 16x16 CU with +200 in its left half has a kept cost near 5.1 million.
        Renormalized 20-bit metrics lose it and the candidate wins on its
@@ -42,7 +42,7 @@ Plan review
        saturating offset register.
      - model test of relative against absolute metrics, bench run
        ``saturate``
-     - open
+     - passes
    * - R3
      - 32x32 CU, candidate 0, rows alternating +-40: most of the energy falls
        in zeroed 32-point outputs and SBT wrongly beats the full block.
@@ -50,7 +50,7 @@ Plan review
      - The descriptor carries the kept energy and the lane adds
        ``max(E_kept - E_kc, 0)``.
      - model test, bench run ``zeroed32``
-     - open
+     - passes
    * - R4
      - Mask 0xF0 with an 8x8 CU, or mask 0: nothing is issued and ``decide``
        waits forever.
@@ -58,35 +58,36 @@ Plan review
      - The valid set is formed from the header, an empty set skips the
        broadcast and gives a full-block record at once.
      - bench run ``empty_sets``
-     - open
+     - passes
    * - R5
      - With ``lvl_ready`` low, records and ``sel_`` keep forming and nothing
        bounds what waits in ``decide``.
      - high
      - A CU is broadcast only when ``decide`` has a free record slot.
      - bench run ``backpressure``
-     - open
+     - passes
    * - R6
      - Add, compare and select take about 0.82 ns at SS in RVT cells.
      - high
      - The loop is two additions, a difference and a select, built in LVT and
        SLVT, with no renormalization inside it.
      - placement timing of the lane, trellis loop reported by path
-     - open
+       (+58.6 ps, mostly LVT)
+     - met at placement
    * - R7
      - The throughput figure counted only multiplies.
      - medium
      - The figure counts the trellis and latency, the trellis follows pass 2,
        halves go first.
      - bench figures ``cu16_cycles`` and ``multipliers``
-     - open
+     - passes
    * - R8
      - A QP change between CUs drains the lanes.
      - medium
      - QP, lambda, shift and mask travel with each CU, and only a rate-table
        change waits for idle lanes.
      - bench run ``qp_change``
-     - open
+     - passes
    * - R9
      - A reset edge loses a beat, gated units miss the reset, and the
        configuration has no reset value.
@@ -94,34 +95,34 @@ Plan review
      - Port registers take ``rst_n`` from the pin, reset is ORed into every
        clock-gate enable, configuration resets to zero.
      - bench run ``resets``, four-state reset check
-     - open
+     - passes
    * - R10
      - Synthesis drops a constant bit-63 register, so A1 would wire the flag
        straight to the pin.
      - medium
      - Bit 63 is a kept register that loads 0 with each record.
      - bench checks bit 63 of every record, structure of the netlist
-     - open
+     - passes
    * - R11
      - Two 64x256 SRAMs stacked are 93.6 um tall, more than half the lane.
      - medium
      - Stack from the north edge, upper FN and lower S, pin edges east.
      - floorplan check of the lane
-     - open
+     - passes
    * - R12
      - The A1 saturation route of about 320 um has no repeaters.
      - medium
      - Spare buffers and inverters every 100 um along the spine, ``cost_sat``
        from a port register.
      - A1 sign-off, electrical
-     - open
+     - open, A1 not built
    * - R13
      - A point inside ``u_res0`` is 28 um from any cell site, so a 15 um reach
        over every lane point cannot hold.
      - low
      - Reach is measured over the standard-cell sites.
      - spare check of the lane
-     - open
+     - passes
 
 Second review
 -------------
@@ -143,7 +144,7 @@ Second review
      - ``dispatch`` ends each CU's descriptors with an end-of-candidates beat,
        and a lane frees the buffer after it and after its own last read.
      - bench run ``mixed_sizes`` (single-candidate mask over many CUs)
-     - open
+     - passes
    * - S2
      - A lane holds CU0's half in ``u_lvl``, runs ahead into CU1, and its
        engine, trellis, traceback and emit wait on each other.
@@ -152,7 +153,7 @@ Second review
        same CU and no emit is pending, so every started candidate finishes
        without an emit, and an emit runs between candidates.
      - bench runs ``mixed_sizes`` and ``backpressure``
-     - open
+     - passes
    * - S3
      - A configuration packet accepted while earlier CUs wait in the CU buffer
        changes their QP or rate tables.
@@ -161,7 +162,7 @@ Second review
        accepted, and a rate-table beat waits until the CU buffer is empty and
        the lanes are idle.
      - bench run ``qp_change``
-     - open
+     - passes
    * - S4
      - Records in CU order break the 6-cycle record limit when an 8x8 CU
        follows a 32x32 one.
@@ -169,7 +170,7 @@ Second review
      - Records leave as soon as their CU is decided, carrying the CU tag,
        and only level packets keep CU order.
      - bench run ``mixed_sizes``, assertion in ``decide``
-     - open
+     - passes
    * - S5
      - The locked cycle goal scales the whole figure by ``N_MULT / 8``, so 9
        to 12 multipliers fail it although they are faster.
@@ -177,7 +178,7 @@ Second review
      - The engine takes 4 or 8 multipliers, for which the scaled goal is
        sound. The goal itself is a locked limit and is not changed here.
      - bench figures
-     - open
+     - open, locked limit
 
 Changes after the first synthesis
 ---------------------------------
@@ -209,7 +210,7 @@ the specification alone.
        record write.
      - assertion in the lane, bench runs at four multipliers (at eight the
        bench is not run)
-     - open
+     - passes
    * - C2
      - A release that arrives while the traceback of its CU still runs frees
        ``u_lvl``, and a candidate of the next CU starts while the old
@@ -218,4 +219,4 @@ the specification alone.
      - A release waits, as an emit does, until the traceback of its CU has
        ended.
      - assertion in the lane, bench runs ``stall_lvl`` and ``cases``
-     - open
+     - passes
