@@ -313,9 +313,17 @@ module lane_ctrl
     end
   end
 
+  // checks wait for the first reset, because simulation may start from any state
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // broadcast and select rules of the top
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       if (bc_header) begin
         assert (!(buf_busy[0] && buf_busy[1]));
       end

@@ -331,16 +331,24 @@ module quant_path (
     .held_tag        (held_tag)
   );
 
+  // checks wait for the first reset, because simulation may start from any state
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a traceback and a trellis never meet in the step memory
   always_ff @(posedge clk) begin
-    if (rst_n && step_wen) begin
+    if (rst_n && checks_armed && step_wen) begin
       assert (!step_ren && !tb_busy);
     end
   end
 
   // interface rules of the lane controller
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       if (job_start) begin
         assert (job_ready);
         assert (!job_lambda[16]);

@@ -308,9 +308,17 @@ module sbt_lane
     .wmask (trp1_mux_wmask)
   );
 
+  // checks wait for the first reset, because simulation may start from any state
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one driver a cycle
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!((trp1_ren || trp1_wen) && (step_ren || step_wen)));
       if (step_ren || step_wen) begin
         assert (qp_busy);

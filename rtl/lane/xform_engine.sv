@@ -706,9 +706,17 @@ module xform_engine
   assign recon_valid = out_valid && out_pass == PASSB;
   assign recon_data = out_value;
 
+  // checks wait for the first reset, because simulation may start from any state
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // interface rules
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(fwd_start && inv_start));
       if (fwd_start) begin
         assert (idle);
@@ -721,7 +729,7 @@ module xform_engine
 
   // pass A has no back-pressure, and the dequantizer cannot be held
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(freeze && slow));
     end
   end
