@@ -400,8 +400,9 @@ scan ports in functional mode. In scan shift every port has 40% of the 10 ns
 period. The lane's budgets are the project's own. Each lane port is
 registered inside the lane, so a lane input has the time left after the top's
 launching register and the route along the spine. The first budgets give 60%
-of the period to the outside for inputs and outputs, which leaves 355 ps inside
-the lane for the pin-to-register path, and are confirmed by flat timing.
+of the period to the outside for inputs and outputs, which leaves 330.5 ps
+inside the lane after the setup uncertainty, and flat timing across the
+hierarchy tests the split.
 
 Floorplan
 ---------
