@@ -1,5 +1,5 @@
-THREADS ?= 8
-CPUS ?= 0-7
+THREADS ?= 4
+CPUS ?= 0-3
 PINNED = taskset -c $(CPUS)
 
 SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
