@@ -4,26 +4,27 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 LEVELS = sbt_lane sbt_rdo
-STAGES = synth floorplan grid gplace place equivalence
+STAGES = synth floorplan grid gplace place cts route final equivalence
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
 
 # the levels share build folders and the thread budget, so their makes run one at a time
 .NOTPARALLEL:
 
-.PHONY: all $(STAGES) abstract
-all: place
+.PHONY: all $(STAGES) abstract picture
+all: final abstract
 
 $(STAGES): %: $(foreach level,$(LEVELS),$(level)-%)
 abstract: sbt_lane-abstract
+picture: $(foreach level,$(LEVELS),$(level)-picture)
 
 # each level's stages run in a make of their own, with the level's settings
-LEVEL_TARGETS = $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) abstract,$(level)-$(stage)))
+LEVEL_TARGETS = $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) abstract picture,$(level)-$(stage)))
 .PHONY: $(LEVEL_TARGETS)
 $(LEVEL_TARGETS):
 	+$(LEVEL_MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
-# the top places its lanes from the lane's abstract
-$(addprefix sbt_rdo-,floorplan grid gplace place equivalence): sbt_lane-abstract
+# the top places its lanes from the routed lane's views and GDS
+$(addprefix sbt_rdo-,floorplan grid gplace place cts route final picture equivalence): sbt_lane-abstract
 
 # checks of every landing
 CI = build/ci
@@ -65,6 +66,8 @@ ci-tests:
 	diff -r $(CI)/cases/layout tests/cases/layout
 	python3 tests/gen_sim_check_cases.py $(CI)/cases/sim_checks
 	diff -r $(CI)/cases/sim_checks tests/cases/sim_checks
+	python3 tests/gen_timing_cases.py $(CI)/cases/timing
+	diff -r $(CI)/cases/timing tests/cases/timing
 	python3 -m pytest -q -p no:cacheprovider model tests
 
 ci-reset:

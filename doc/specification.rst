@@ -430,7 +430,11 @@ The lane outline follows from 56% utilization of the synthesized area, where
 utilization counts standard cells with spares, taps, tree and repair buffers,
 and macros, over the core. The macros of a lane take 3,908 um2 (two 33.25 x
 46.8 um, two 8.36 x 33.6 um and one 8.36 x 28 um). The first outline, from
-about 3,900 um2 of cells, is 83.5 x 167 um.
+about 3,900 um2 of cells, was 83.5 x 167 um. The synthesized lane of the frozen
+RTL gives a die of 86.40 x 172.26 um (14,883 um2), 56.8% utilized at
+placement. Four such lanes with channels of 5.18 um, the two CU-buffer columns,
+the output column and the spine give the top's die of 422.93 x 188.46 um
+(79,705 um2).
 
 Layers and power
 ----------------
@@ -455,3 +459,10 @@ the sites because macros hold none. Extra spares cluster near the quantizer's
 lambda register in each lane and near ``decide`` at the top, and spare
 buffers and inverters stand every 100 um along the spine for the long routes
 of revision A1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2307e40, with ``N_MULT`` at 4. A later change of
+the RTL needs a reason from a report, a review finding or a failing test, and
+is recorded in the design review or in ``runs/``.

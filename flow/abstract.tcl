@@ -19,8 +19,9 @@ set ::env(SDC_FILE) $view_sdc
 # corner's clock-to-output
 set corner $::env(VIEW_CORNER)
 set ::env(LIB_FILES) $::env(VIEW_LIB_FILES)
-load_stage 3_2_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage 6_final
+run_tool_step extraction
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }

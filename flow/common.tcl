@@ -10,6 +10,15 @@ proc run_hook {name} {
   }
 }
 
+# a step that only the tool's own commands can do, which must exist
+proc run_tool_step {name} {
+  set path $::env(FLOW_HOOKS)/$name.tcl
+  if {![file exists $path]} {
+    error "no script for the step $name in $::env(FLOW_HOOKS)"
+  }
+  uplevel #0 [list source $path]
+}
+
 proc read_views {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -17,6 +26,25 @@ proc read_views {} {
   }
   foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
+  }
+}
+
+# the slow and fast corners in one session, for setup and hold repair; a
+# block's view and the typical-only memory views go into both
+proc read_corner_views {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    set cells $::env([string toupper $corner]_LIB_FILES)
+    foreach lib $cells {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $::env(ADDITIONAL_LIBS) {
+      read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $lib]
+    }
   }
 }
 
@@ -51,11 +79,16 @@ proc read_constraints {} {
   run_hook constraints
 }
 
-proc load_stage {name} {
-  read_views
+proc load_stage {name {corners slow}} {
+  if {$corners eq "slow"} {
+    read_views
+  } else {
+    read_corner_views
+  }
   read_db $::env(BUILD_DIR)/$name.odb
   read_constraints
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
 proc save_stage {name} {

@@ -18,7 +18,7 @@ foreach place $macro_places {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
     error "no instance $name of $master"
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 

@@ -43,3 +43,31 @@ export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TIE_LOW_CELL = TIELOx1_ASAP7_75t_R
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# clock tree
+export MEMORY_MASTERS = fake*
+export MACRO_CLOCK_PINS = ^(clk|wclk|rclk)$$
+export FLOP_PATTERN = *DF*
+export CTS_BUFFER_PATTERN = BUF*
+export CTS_BUFFER_INPUT = A
+export CTS_BUFFER_OUTPUT = Y
+export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_GATE_PATTERN = ICG*
+export CLOCK_GATE_ENABLE = ENA
+export FASTEST_VT_SUFFIX = SL
+
+# fill and layout
+export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the memories have no layout in the kit
+export GDS_ALLOW_EMPTY = fake.*
+
+# The memories' pins reach 24 to 36 nm in from their edge, their supply
+# stripes start 48 nm in and their own M4 obstruction 100 nm in.
+export MACRO_PIN_LAYER = M4
+export MACRO_COVER_LAYER = M5
+export MACRO_PIN_STRIP = 0.048 0.1
+export MACRO_GAP_MARGIN = 0.2
+export MACRO_GAP_LAYERS = M1 M2 M3

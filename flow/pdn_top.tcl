@@ -16,9 +16,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the default cuts between M6 and M7 stand closer than the kit's V6 spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# each lane's M5 supply pins join the M6 straps that cross it
+# Each lane's M5 supply pins join M6 straps of their own. Sign-off feeds each
+# lane's current in at the middle of these pins, so the straps over the lanes
+# stand close enough that no pin runs far to one of its own net; the spine
+# below keeps the sparse straps and its routing room.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells sbt_lane
+add_pdn_stripe -grid lanes -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 4.794
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # the memories' M4 stripes join the M5 straps that cross them
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo 1.08

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage 3_1_gplace
 
-# electrical and setup repair, then legal places
+# a buffer at every port, then electrical and setup repair and legal places
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -43,3 +43,29 @@ export SPINE_SPARE_PITCH =
 
 # placement
 export PLACE_DENSITY = 0.62
+
+# clock tree
+export MIN_CLOCK_LAYER = M3
+export CLOCK_RC_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 50
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export BLOCK_CLOCK_DELAY =
+export BLOCK_CLOCK_PIN =
+
+# repair after the tree and on global routes
+export SETUP_MARGIN = 10
+# flat timing reads hold inside a block a few ps worse than the block alone, and
+# the memories' hold needs room too
+export HOLD_MARGIN = 15
+
+# routing
+export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25
+export ROUTE_RETRIES = 3
+# repair on extracted wires after the route
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 10
+export CLOCK_GATE_MARGIN = 25

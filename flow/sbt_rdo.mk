@@ -47,3 +47,33 @@ export EQUIVALENCE_RESET = rst_n
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# clock tree
+export MIN_CLOCK_LAYER = M4
+export CLOCK_RC_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 50
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+# The tree balances each lane on the longest internal latency of its view,
+# which clocks the lanes' flops ahead of the top's. Buffers ahead of the clock
+# pins of the two east lanes give part of that back to their inputs from the
+# west (scan chains and broadcast), at the cost of outputs that stop near them.
+export BLOCK_CLOCK_PIN = clk
+export BLOCK_CLOCK_DELAY = u_lane3:4 u_lane2:2
+
+# repair after the tree and on global routes
+export SETUP_MARGIN = 10
+# flat timing reads hold inside a block a few ps worse than the block alone, and
+# the memories' hold needs room too
+export HOLD_MARGIN = 15
+
+# routing
+export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.25 M7:0.25
+export ROUTE_RETRIES = 3
+# repair on extracted wires after the route
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 10
+export CLOCK_GATE_MARGIN = 25

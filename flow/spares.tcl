@@ -68,7 +68,7 @@ foreach place $spare_places {
   set group [join [lrange [split $name _] 0 end-1] _]
   if {![dict exists $ties $group]} {
     set tie [odb::dbInst_create [block] $tie_master tie_${group}]
-    set tie_net [odb::dbNet_create [block] tie_${group}]
+    set tie_net [odb::dbNet_create [block] ${group}_low]
     [$tie findITerm L] connect $tie_net
     $tie setDoNotTouch 1
     dict set ties $group $tie_net

@@ -19,14 +19,20 @@ export MACRO_LIBS = $(call macro_lib,$(MACROS))
 export ADDITIONAL_LEFS = $(call macro_lef,$(MACROS)) $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef)
 export ADDITIONAL_LIBS = $(call macro_lib,$(MACROS)) $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_slow.lib)
 HOOKS = $(wildcard tools/hooks/*.tcl)
-BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)
+BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib \
+  $(BUILD)/$(block)/$(block)_fast.lib)
+BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
+export BUILD
 
-.PHONY: synth floorplan grid gplace place abstract FORCE
+.PHONY: synth floorplan grid gplace place cts route final abstract FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
 grid: $(B)/2_2_grid.odb
 gplace: $(B)/3_1_gplace.odb
 place: $(B)/3_2_place.odb
+cts: $(B)/4_cts.odb
+route: $(B)/5_route.odb
+final: $(B)/6_final.odb
 abstract: $(B)/$(LEVEL).lef
 
 # settings that each stage reads
@@ -39,6 +45,12 @@ FLOORPLAN_SETTINGS = BLOCKS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SPARE
 GRID_SETTINGS = PDN_TCL TAP_DISTANCE MACRO_HALO TAP_CELL_NAME
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_PORT SPARE_REACH SPARE_CLUSTER SPARE_CLUSTER_GROUPS \
   SPINE_SPARE_PITCH SPARE_SHARE TIE_LOW_CELL
+CTS_SETTINGS = BLOCK_CLOCK_DELAY BLOCK_CLOCK_PIN CTS_DELAY_BUFFER MIN_CLOCK_LAYER CLOCK_RC_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_MASTERS MACRO_CLOCK_PINS MEMORY_CLOCK_BUFFER CTS_BUFFER_INPUT CTS_BUFFER_OUTPUT FLOP_PATTERN CTS_BUFFER_PATTERN SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
+  MEMORY_MASTERS MACRO_PIN_LAYER MACRO_COVER_LAYER MACRO_PIN_STRIP MACRO_GAP_MARGIN MACRO_GAP_LAYERS ROUTE_RETRIES \
+  ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN CLOCK_GATE_PATTERN CLOCK_GATE_ENABLE CLOCK_GATE_MARGIN FASTEST_VT_SUFFIX
+FINAL_SETTINGS = FILL_CELLS CELL_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH
 
 # the stamp of a stage holds its settings and the checksums of its inputs, and
 # is rewritten only when they change, so a stage reruns on content alone
@@ -105,8 +117,38 @@ $(B)/3_2_place.odb: $(B)/3_2_place.stamp
 	@$(call logged,$(LAYOUT) flow/place.tcl,$(@D)/logs/3_2_place.log)
 	@cat $(@D)/reports/place_summary.txt
 
-# a block's abstract for the level above, its LEF and a timing view
-$(B)/$(LEVEL).stamp: $(B)/3_2_place.odb FORCE
+# clock tree, with setup and hold repair after it
+$(B)/4_cts.stamp: $(B)/3_2_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/clock_paths.tcl flow/repair_modes.tcl flow/stage_report.tcl \
+	  flow/common.tcl $(HOOKS),$(CTS_SETTINGS))
+
+$(B)/4_cts.odb: $(B)/4_cts.stamp
+	@echo "clock tree of $(LEVEL)"
+	@$(call logged,$(LAYOUT) flow/cts.tcl,$(@D)/logs/4_cts.log)
+	@cat $(@D)/reports/4_cts_summary.txt
+
+# global route with repair, antennas and detailed route
+$(B)/5_route.stamp: $(B)/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/macro_edges.tcl flow/repair_modes.tcl flow/stage_report.tcl flow/common.tcl $(HOOKS),$(ROUTE_SETTINGS))
+
+$(B)/5_route.odb: $(B)/5_route.stamp
+	@echo "routing of $(LEVEL)"
+	@$(call logged,$(LAYOUT) flow/route.tcl,$(@D)/logs/5_route.log)
+	@cat $(@D)/reports/5_1_global_route_summary.txt $(@D)/reports/5_route_summary.txt
+
+# fill, final database, netlist, GDS and extracted timing
+$(B)/6_final.stamp: $(B)/5_route.odb FORCE
+	$(call stamp,$< $(BLOCK_GDS) flow/final.tcl flow/stage_report.tcl flow/common.tcl $(HOOKS),$(FINAL_SETTINGS))
+
+$(B)/6_final.odb: $(B)/6_final.stamp
+	@echo "final layout of $(LEVEL)"
+	@$(call logged,$(LAYOUT) flow/final.tcl,$(@D)/logs/6_final.log)
+	@cat $(@D)/reports/6_final_summary.txt
+
+$(B)/6_final.def $(B)/6_final.gds $(B)/6_final.v: $(B)/6_final.odb
+
+# a block's abstract for the level above, its LEF and a timing view, from the routed block
+$(B)/$(LEVEL).stamp: $(B)/6_final.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/abstract.tcl flow/common.tcl $(HOOKS),)
 
 $(B)/$(LEVEL).lef: $(B)/$(LEVEL).stamp
@@ -121,8 +163,14 @@ $(B)/$(LEVEL)_slow.lib $(B)/$(LEVEL)_typical.lib $(B)/$(LEVEL)_fast.lib: $(B)/$(
 
 # pictures of a stage, drawn by OpenROAD from the DEF
 $(B)/%.png: $(B)/%.def flow/picture.tcl
-	@$(call logged,PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	@$(call logged,PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
 	  flow/picture.tcl,$(@D)/logs/picture.log)
+
+# the small picture of the final layout in the documents, scaled down in few colours
+.PHONY: picture
+picture: doc/$(LEVEL).png
+doc/$(LEVEL).png: $(B)/6_final.png
+	convert $< -resize 600x -colors 16 PNG8:$@
 
 # equivalence of a placed netlist, scan and spares included, with the RTL
 EQUIVALENCE_STAGE ?= 3_1_gplace

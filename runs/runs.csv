@@ -13,3 +13,19 @@ scan_pins,sbt_rdo,3_2_place,19132,2733.7,84.0,21.9,0.0,-5.4,0.0966,,working tree
 scan_pins,sbt_lane,3_2_place,27183,4003.0,56.8,38.9,0.0,-11.1,0.0993,,working tree after c68ea0d; lane scan pins at the chains' feet; utilization target 57
 step_store,sbt_lane,1_synth,25826,3571.8,,,,,,,commit bd910cd; step record in u_trp1 (34388 cells before)
 trellis_loop,sbt_lane,3_2_place,,,,58.6,,,,,commit bd910cd; path-metric loop only
+lane_route,sbt_lane,4_cts,31175,4441.6,58.7,29.9,0.0,14.9,,,clock tree with hold repair at the fast corner; estimated wires
+lane_route,sbt_lane,5_1_global_route,31596,4483.4,59.0,21.7,0.0,15.0,0,,repair on the routes' estimates
+lane_route,sbt_lane,5_route,31596,4483.4,59.0,24.4,0.0,13.6,0,0,extracted; memory edges blocked for the router
+lane_route,sbt_lane,signoff,31683,4474.0,58.9,30.1,0.0,2.3,0,0,lane_full_1; failed on tie net names, port buffers and memory clock slew
+lane_route,sbt_lane,signoff,31596,4483.4,59.0,36.6,0.0,13.1,0,0,lane_full_2; every check but record passed
+lane_route,sbt_lane,5_route,31568,4471.5,58.9,30.8,0.0,12.2,0,0,M5 supply pins at 2.7 um; repair on extracted wires
+top_route,sbt_rdo,5_route,28751,3671.8,85.1,-195.5,-15755.1,0.1,0,0,crosstalk cures of the repair on global routes left on
+top_route,sbt_rdo,5_route,25671,3406.6,84.7,-24.8,,14.0,0,0,crosstalk cures off; port buffers; lanes' scan inputs miss
+top_route,sbt_rdo,5_route,26225,3439.3,84.8,-21.2,-36.0,14.2,0,0,two and one delay buffers at lanes 3 and 2
+top_route,sbt_rdo,signoff,26225,3439.3,84.8,-22.0,-36.5,14.2,0,0,top_full_1; failed slack ir gatesim levels; drop 3.10%
+top_route,sbt_rdo,4_cts,22470,3013.8,84.2,22.8,0.0,15.0,,,final grid; four and two delay buffers
+top_route,sbt_rdo,5_1_global_route,25296,3294.5,84.6,-106.6,-11221.1,15.1,0,,routes' estimates
+top_route,sbt_rdo,5_route,25368,3301.1,84.6,7.7,0.0,15.0,0,0,final grid; repair on extracted wires; drop 0.88% by a copy of the sign-off script
+lane_route,sbt_lane,signoff,31568,4471.5,58.9,34.4,0.0,12.6,0,0,lane_full_3 with --record; SIGNOFF PASS
+top_route,sbt_rdo,signoff,25368,3301.1,84.6,-3.6,-3.6,,0,,top_full_2; only setup at the decide clock gate failed before the run was stopped in drc
+top_route,sbt_rdo,6_final,25368,3301.1,84.6,4.0,0.0,15.0,0,0,SLVT clock gate in decide; top_full_3 runs on this layout
