@@ -29,7 +29,7 @@ HORIZONTAL, VERTICAL = {"M4", "M6"}, {"M3", "M5", "M7"}
 
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 PLAIN_FLOP = re.compile(r"^DFF")
-REPEATER = re.compile(r"^(BUF|HB\d|INV)")
+REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINVDC)")
 
 
 class Report:
