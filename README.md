@@ -11,55 +11,74 @@ full-block cost, sends a 64-bit result record and streams the levels and the
 reconstructed residual of the winner. The design holds 24 SRAMs (five in each
 lane and four at the top).
 
-<img src="doc/sbt_lane.png" width="180" alt="placed sbt_lane: residual SRAMs stacked at the west edge, transpose SRAMs east of them, level store near the south pins">
+<img src="doc/sbt_lane.png" width="180" alt="routed sbt_lane: residual SRAMs stacked at the west edge, transpose SRAMs east of them, level store near the south pins">
 
-The picture is the placed lane (`make sbt_lane-place`), north up: `u_res0`
+The picture is the routed lane (`make sbt_lane-picture`), north up: `u_res0`
 and `u_res1` stacked at the west edge, `u_trp0` and `u_trp1` east of them,
 `u_lvl` near the south-edge pins. [doc/sbt_rdo.png](doc/sbt_rdo.png) shows the
 top with its four lanes.
 
 ## Targets and results
 
-The figures come from commit bd910cd (RTL) with the flow of c16fe12 unless a row says otherwise.
-"Placement" figures are at the slow corner with the constraints' 5% derates
-and 25 ps setup uncertainty, on estimated wires and ideal clocks.
+The RTL is frozen at commit 2307e40. The lane figures come from the whole
+sign-off run `lane_full_3` and the top figures from `top_full_3`, both on the
+layouts of commit 6e6a878 (`make final`), unless a row says otherwise. The
+records of those runs are in [runs/lane_route.rst](runs/lane_route.rst) and
+[runs/top_route.rst](runs/top_route.rst).
 
-| target | required | measured | from |
+| target | required | lane (`sbt_lane`) | top (`sbt_rdo`) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 888.8 ps | placement WNS +38.9 ps (lane), +21.9 ps (top) | runs/lane_placement.rst, runs/scan_pins.rst |
-| hold at FF | no negative slack | not repaired yet (-11.1 ps lane, -5.4 ps top at placement, ideal clocks) | placement reports |
-| scan shift | 100 MHz | chains pass the shift simulation (8 x 586 in the lane, 4 x 824 at the top); shift timing not run | scripts/scan_check.py |
-| uncertainty | 25 ps setup, 8 ps hold | in every SDC; early sign-off passes | `make ci` |
-| port budgets | 400, 355 and 445 ps | in the top's SDC; early sign-off passes | `make ci` |
-| lanes in a row, channels | at most 10 um | 5.18 um, no cells | scripts/check_floorplan.py |
-| lane aspect | about 2:1 | 86.40 x 172.26 um (1.99) | runs/lane_placement.rst |
-| lane utilization, spares included | 56% | 56.8% at placement | scripts/check_floorplan.py |
-| layers | lanes M1-M5, top M1-M7 | set in the flow; nothing routed yet | flow settings |
-| SLVT share | at most 28% | 8.7% lane, 9.6% top | scripts/check_vt_share.py |
-| static IR drop | 2% per rail (1% lane, 1% top) | not run | |
-| spares | 3% of cell area, 15 um reach | lane 4.0%, farthest site 10.1 um; top 3.5% | scripts/check_spares.py |
-| lane cells | about 26,000 | 25,826 after synthesis | runs/step_store.rst |
-| top cells | about 14,000 | 14,777 after synthesis | runs/first_synthesis.rst |
-| multipliers per engine | 8 planned, 4 to 12 | 4 (nearest 26,000 cells) | runs/first_synthesis.rst |
-| 16x16 CU, all candidates | 640 cycles at 8 multipliers | 1196 at 4, 598 scaled | testbench workload run |
-| record after last cost | within 6 cycles | assertion in `decide`, no failure in the bench | testbench |
-| SRAMs | 24 | 24 | RTL |
+| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +34.4 ps | **-3.1 ps** at 5 endpoints (open) |
+| hold at FF, and at SS and TT | no negative slack | +12.6 ps | +15.1 ps |
+| scan shift, 100 MHz | no negative slack, chains whole | setup +3.73 ns; 8 chains of 586 pass the shift simulation | setup +5.49 ns; 36 chains pass |
+| uncertainty | 25 ps setup, 8 ps hold | in every SDC; sign-off `sdc` passes | the same |
+| port budgets | 400, 355 and 445 ps | 60% of the period outside (project's own) | in the SDC; `sdc` passes |
+| lanes in a row, channels | at most 10 um, no cells | | 5.18 um, no cells |
+| lane aspect and die | about 2:1 | 86.40 x 172.26 um (1.99), 14,883 um2 | 422.93 x 188.46 um, 79,705 um2 |
+| utilization, spares included | 56% in each lane | 57.0% at placement, 58.9% routed | |
+| layers | lanes M1-M5, top M1-M7 | routing check passes with top layer M5 | routing check passes with top layer M7 |
+| SLVT share | at most 28% | 6.6% | 21.2% |
+| static IR drop | 2% per rail, 1% at each level | 0.44% | 0.88% VDD, 0.83% VSS |
+| macro power | 1.0, 0.7 and 0.4 mW | set in the limits | set in the limits |
+| spares | 3% of cell area, 15 um reach in a lane | 3.58%, farthest site 8.3 um | **2.89%** on the final layout (open) |
+| clock tree | skew and port spread within the sign-off's ASAP7 limits | skew 23.6 ps, latency 265 ps, slew 34.6 ps | `clocks` passes |
+| DRC, LVS, routing | no marker | 0 DRC, 0 router violations, LVS passes | routing and LVS pass |
+| cells | about 26,000 a lane, 14,000 at the top | 25,831 after synthesis | 14,778 after synthesis |
+| multipliers per engine | 8 planned, 4 to 12 accepted | 4, nearest the cell estimate | |
+| 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled | |
+| record after the last cost | within 6 cycles | | assertion in `decide`, no failure in any run |
+| power on the workload | | 34.9 mW | 166.7 mW (`top_full_1`) |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF OPEN |
 
 ## State
 
-Closed at this commit: the specification and interface, the reference
-model and its generated cases, the RTL of both levels, the testbench (ten
-runs, all passing; coverage 99% of lines and 98% of branches, mutants above
-both bars), the constraints of both modes, the flow through detailed
-placement at both levels with setup met at placement, and the CI run.
+Closed: the specification, the reference model and its cases, the RTL of
+both levels (frozen), the testbench (ten runs, coverage 99.5% of lines and
+98.2% of branches, mutants above both bars), the constraints of both modes,
+the flow from synthesis to GDS at both levels, the lane's sign-off
+(`SIGNOFF PASS sbt_lane`), and the own checks: floorplan and scan targets,
+spares, SLVT share, four-state reset, scan shift, flat timing and clock
+trees.
 
-Open: clock trees, routing, GDS, the lane's timing views from a routed
-lane, every layout and timing item of a whole sign-off run, static IR drop and
-power, flat timing across the hierarchy, clock skew and insertion delay, RTL
-freeze, and revision A1. No level is signed off. Two surviving mutants
-change only power (a read enable and a clock-gate enable held on) and have no
-port-visible effect, so no test catches them; they are listed in
-[tb/README.rst](tb/README.rst).
+Open, and listed in [signoff/pending](signoff/pending):
+
+- The top misses setup by 3.1 ps at SS on paths from `u_lane3` into
+  `decide`. The east lanes' clocks are delayed to give the scan chains from
+  the west edge their time, which costs these paths. The top is therefore
+  not signed off.
+- Flat timing across the hierarchy (`scripts/flat_timing.py`) misses by
+  16 ps on the scan feedthrough of `u_lane3` in functional mode on the
+  layouts of `top_full_1`, and shows the top using up to 72% of the period
+  on lane outputs, so the 60% lane budgets are not confirmed. It has not been
+  run on the final top layout.
+- The top's spares are 2.89% of its final cell area, because the clock tree
+  and repairs added cells after the spares were sized at 3.5% of the placed
+  area.
+- Revision A1 is not built.
+
+Two surviving mutants change only power (a read enable and a clock-gate
+enable held on) and have no port-visible effect, so no test catches them;
+they are listed in [tb/README.rst](tb/README.rst).
 
 ## Using the repository
 
@@ -82,11 +101,17 @@ equivalence proof of that netlist, `signoff run --early` on both levels, and
 the floorplan, scan, spare and SLVT checks. It ends with a line
 `ci: N passed, M failed`.
 
-Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place` (both
-levels, or one with a prefix such as `make sbt_lane-place`), `make abstract`
-for the lane's views, and `python3 tb/run_bench.py` for the testbench outside
-sign-off. Build results go to `build/`, which should be a link to a folder
-outside the checkout.
+`make signoff` rebuilds both levels from the checkout to GDS, runs the
+sign-off command on the lane and then on the top, and runs the own checks on
+the final layouts (floorplan and scan targets, spares, SLVT share, four-state
+reset and scan shift on the final netlists, flat timing across the hierarchy
+and the clock trees). `make handoff` collects the GDS, LEF, Liberty, netlist,
+SPEF and SDC of each level in `build/handoff`. The stages are `make synth`,
+`floorplan`, `grid`, `gplace`, `place`, `cts`, `route` and `final` (both
+levels, or one with a prefix such as `make sbt_lane-route`), and each reruns
+only when the content of its inputs changes. `python3 tb/run_bench.py` runs
+the testbench outside sign-off. Build results go to `build/`, which should be
+a link to a folder outside the checkout.
 
 ## Documents
 
