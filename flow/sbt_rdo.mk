@@ -73,7 +73,9 @@ export HOLD_MARGIN = 15
 # routing
 export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.25 M7:0.25
 export ROUTE_RETRIES = 3
-# repair on extracted wires after the route
-export ROUTED_SETUP_MARGIN = 5
+# repair on extracted wires after the route; sign-off read the paths from the
+# east lanes into decide about 12 ps worse than this extraction (top_full_3 at
+# -3.1 ps after a repair to 5 ps), so the repair aims at 20 ps
+export ROUTED_SETUP_MARGIN = 20
 export ROUTED_HOLD_MARGIN = 10
 export CLOCK_GATE_MARGIN = 25
