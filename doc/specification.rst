@@ -440,10 +440,13 @@ Layers and power
 ----------------
 
 Lanes route on M1 to M5 and the top on M1 to M7. The lane grid has M1 and M2
-rails and M5 straps that cross the SRAMs' M4 supply stripes, with its supply
-pins on M5. The top grid adds M5 straps in its own rows and M6 and M7 straps
-over the whole die, which join the lanes' M5 pins, with its supply pins on
-M7. The static drop of each rail is shared as 1.0% at the lane and 1.0% at
+rails and M5 straps at a pitch of 2.7 um that cross the SRAMs' M4 supply
+stripes, with its supply pins on M5. The top grid adds M5 straps in its own
+rows and M6 and M7 straps over the whole die, with M6 straps of its own over
+the lanes that join the lanes' M5 pins, and its supply pins on M7. Each lane's
+current enters the top's grid near the middle of the lane's M5 pins, so the
+narrow strap pitch and the top's M6 straps at that height keep the drop of
+both levels within their shares. The static drop of each rail is shared as 1.0% at the lane and 1.0% at
 the top, 2% in all. Macro power is 1.0 mW for each fakeram_256x128, 0.7 mW
 for each fakeram7_64x256 and 0.4 mW for each fakeregfile.
 

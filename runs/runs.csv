@@ -29,3 +29,5 @@ top_route,sbt_rdo,5_route,25368,3301.1,84.6,7.7,0.0,15.0,0,0,final grid; repair 
 lane_route,sbt_lane,signoff,31568,4471.5,58.9,34.4,0.0,12.6,0,0,lane_full_3 with --record; SIGNOFF PASS
 top_route,sbt_rdo,signoff,25368,3301.1,84.6,-3.6,-3.6,,0,,top_full_2; only setup at the decide clock gate failed before the run was stopped in drc
 top_route,sbt_rdo,6_final,25368,3301.1,84.6,4.0,0.0,15.0,0,0,SLVT clock gate in decide; top_full_3 runs on this layout
+top_route,sbt_rdo,6_final,25365,3301.4,84.6,15.2,0.0,15.0,0,0,commit 3bdd323; post-route repair aims at 20 ps
+flat_timing,sbt_rdo,flat,,,,1.7,0.0,12.6,,,top_full_4 with lane_full_3; lane budgets refuted

@@ -171,14 +171,14 @@ Its other timing figures: setup +113.2 ps at the typical and +169.0 ps at
 the fast corner, hold +15.1 ps at the fast, +23.6 ps at the typical and
 +38.0 ps at the slow corner, and in the shift mode +5.49 ns of setup and
 +15.1 ps of hold. The static drop was 0.88% on VDD and 0.83% on VSS, the
-figures that the copy of the drop script had given. Drc, mutants, levels and
-record were still running at the end of this work.
+figures that the copy of the drop script had given. The run stopped after
+gatesim, before drc, mutants, levels and record.
 
 The flow read +8.7 ps on these paths, so sign-off reads the paths out of the
 delayed lane about 12 ps worse than the flow. The miss stands in the pending
 list. A route of the same clock tree with the repair on extracted wires
 aiming at 20 ps instead of 5 ps gave +15.2 ps in the flow, with hold
-unchanged at +15.0 ps, in a scratch build. It was not signed off before the
-end of this work, so the flow's settings stay at 5 ps and describe the
-signed layout.
+unchanged at +15.0 ps. The flow now aims at 20 ps (commit 3bdd323). That
+layout was built from a clean copy of the checkout, where the lane came out
+byte-identical to the signed-off lane, and ``top_full_4`` signs it.
 

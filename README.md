@@ -66,11 +66,10 @@ Open, and listed in [signoff/pending](signoff/pending):
   `decide`. The east lanes' clocks are delayed to give the scan chains from
   the west edge their time, which costs these paths. The top is therefore
   not signed off.
-- Flat timing across the hierarchy (`scripts/flat_timing.py`) misses by
-  16 ps on the scan feedthrough of `u_lane3` in functional mode on the
-  layouts of `top_full_1`, and shows the top using up to 72% of the period
-  on lane outputs, so the 60% lane budgets are not confirmed. It has not been
-  run on the final top layout.
+- Flat timing across the hierarchy meets every path on the final layouts
+  (setup +1.7 ps at SS, hold +12.6 ps at FF, [runs/flat_timing.rst](runs/flat_timing.rst)),
+  but the top uses more than 60% of the period on 154 lane pins, so the
+  lane's 60% port budgets are refuted and are to be set again.
 - The top's spares are 2.89% of its final cell area, because the clock tree
   and repairs added cells after the spares were sized at 3.5% of the placed
   area.
