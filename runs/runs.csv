@@ -31,3 +31,4 @@ top_route,sbt_rdo,signoff,25368,3301.1,84.6,-3.6,-3.6,,0,,top_full_2; only setup
 top_route,sbt_rdo,6_final,25368,3301.1,84.6,4.0,0.0,15.0,0,0,SLVT clock gate in decide; top_full_3 runs on this layout
 top_route,sbt_rdo,6_final,25365,3301.4,84.6,15.2,0.0,15.0,0,0,commit 3bdd323; post-route repair aims at 20 ps
 flat_timing,sbt_rdo,flat,,,,1.7,0.0,12.6,,,top_full_4 with lane_full_3; lane budgets refuted
+top_signoff,sbt_rdo,signoff,25365,3301.4,84.6,9.5,0.0,15.1,0,0,top_full_5; SIGNOFF PASS

@@ -19,16 +19,16 @@ sbt_rdo,bench_cu16_cycles,1196
 sbt_rdo,bench_cu16_interval,1604.6
 sbt_rdo,bench_cycles,73842
 sbt_rdo,bench_multipliers,4
-sbt_rdo,cell_area_um2,3439.33
+sbt_rdo,cell_area_um2,3301.41
 sbt_rdo,core_area_um2,78389.1
 sbt_rdo,cu16_cycles_at_8,598
 sbt_rdo,die_area_um2,79705
 sbt_rdo,excepted_endpoints,0
 sbt_rdo,exceptions,2
-sbt_rdo,hold_slack_ns,0.014236
+sbt_rdo,hold_slack_ns,0.015122
 sbt_rdo,period_ns,0.8888
-sbt_rdo,power_mw,166.668
-sbt_rdo,setup_slack_ns,-0.022036
+sbt_rdo,power_mw,166.072
+sbt_rdo,setup_slack_ns,0.00953
 sbt_rdo,synth_cells,14778
 sbt_rdo,timed_endpoints,17086
-sbt_rdo,wire_length_um,560307
+sbt_rdo,wire_length_um,570923

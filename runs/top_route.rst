@@ -182,3 +182,15 @@ unchanged at +15.0 ps. The flow now aims at 20 ps (commit 3bdd323). That
 layout was built from a clean copy of the checkout, where the lane came out
 byte-identical to the signed-off lane, and ``top_full_4`` signs it.
 
+
+Signed-off layout
+-----------------
+
+With the repair aiming at 20 ps, ``top_full_5`` gave ``SIGNOFF PASS
+sbt_rdo`` (29 checks passed), on the layout of commit 3bdd323::
+
+  setup_slack_ns=0.00953 hold_slack_ns=0.015122 power_mw=166.07
+  ir_drop_pct=0.882 drc_violations=0 router_violations=0
+
+``top_full_4``, on the same layout, failed only because the pending row of
+the earlier miss no longer had anything under it, and the row was removed.

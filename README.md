@@ -21,14 +21,16 @@ top with its four lanes.
 ## Targets and results
 
 The RTL is frozen at commit 2307e40. The lane figures come from the whole
-sign-off run `lane_full_3` and the top figures from `top_full_3`, both on the
-layouts of commit 6e6a878 (`make final`), unless a row says otherwise. The
-records of those runs are in [runs/lane_route.rst](runs/lane_route.rst) and
-[runs/top_route.rst](runs/top_route.rst).
+sign-off run `lane_full_3` on the layout of commit 6e6a878 and the top
+figures from `top_full_5` on the layout of commit 3bdd323 (`make final`),
+unless a row says otherwise. The records of those runs are in
+[runs/lane_route.rst](runs/lane_route.rst) and
+[runs/top_route.rst](runs/top_route.rst), and their figures in
+[runs/signoff.csv](runs/signoff.csv). Both levels together hold 118,056 cells.
 
 | target | required | lane (`sbt_lane`) | top (`sbt_rdo`) |
 |---|---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +34.4 ps | **-3.1 ps** at 5 endpoints (open) |
+| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +34.4 ps | +9.5 ps |
 | hold at FF, and at SS and TT | no negative slack | +12.6 ps | +15.1 ps |
 | scan shift, 100 MHz | no negative slack, chains whole | setup +3.73 ns; 8 chains of 586 pass the shift simulation | setup +5.49 ns; 36 chains pass |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC; sign-off `sdc` passes | the same |
@@ -41,43 +43,40 @@ records of those runs are in [runs/lane_route.rst](runs/lane_route.rst) and
 | static IR drop | 2% per rail, 1% at each level | 0.44% | 0.88% VDD, 0.83% VSS |
 | macro power | 1.0, 0.7 and 0.4 mW | set in the limits | set in the limits |
 | spares | 3% of cell area, 15 um reach in a lane | 3.58%, farthest site 8.3 um | **2.89%** on the final layout (open) |
-| clock tree | skew and port spread within the sign-off's ASAP7 limits | skew 23.6 ps, latency 265 ps, slew 34.6 ps | `clocks` passes |
-| DRC, LVS, routing | no marker | 0 DRC, 0 router violations, LVS passes | routing and LVS pass |
+| clock tree | skew and port spread within the sign-off's ASAP7 limits | skew 23.6 ps, latency 265 ps, slew 34.6 ps | skew 51.8 ps, latency 425 ps, slew 24.7 ps |
+| DRC, LVS, routing | no marker | 0 DRC, 0 router violations, LVS passes | 0 DRC, 0 router violations, LVS passes |
 | cells | about 26,000 a lane, 14,000 at the top | 25,831 after synthesis | 14,778 after synthesis |
 | multipliers per engine | 8 planned, 4 to 12 accepted | 4, nearest the cell estimate | |
 | 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled | |
 | record after the last cost | within 6 cycles | | assertion in `decide`, no failure in any run |
-| power on the workload | | 34.9 mW | 166.7 mW (`top_full_1`) |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF OPEN |
+| power on the workload | | 34.9 mW | 166.1 mW, lanes included |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
 ## State
 
-Closed: the specification, the reference model and its cases, the RTL of
-both levels (frozen), the testbench (ten runs, coverage 99.5% of lines and
-98.2% of branches, mutants above both bars), the constraints of both modes,
-the flow from synthesis to GDS at both levels, the lane's sign-off
-(`SIGNOFF PASS sbt_lane`), and the own checks: floorplan and scan targets,
-spares, SLVT share, four-state reset, scan shift, flat timing and clock
-trees.
+Both levels give `SIGNOFF PASS` from the sign-off command (`lane_full_3`,
+`top_full_5`). Closed besides: the specification, the reference model and its
+cases, the RTL of both levels (frozen), the testbench (ten runs, coverage
+99.5% of lines and 98.6% of branches, mutants 97% and 95% caught at the top),
+the constraints of both modes, the flow from synthesis to GDS at both levels,
+and the own checks that pass: floorplan and scan targets, SLVT share, lane
+spares, four-state reset, scan shift and clock trees.
 
-Open, and listed in [signoff/pending](signoff/pending):
+The design is not yet signed off as a whole, because two of the project's own
+checks fail. They are listed in [signoff/pending](signoff/pending):
 
-- The top misses setup by 3.1 ps at SS on paths from `u_lane3` into
-  `decide`. The east lanes' clocks are delayed to give the scan chains from
-  the west edge their time, which costs these paths. The top is therefore
-  not signed off.
-- Flat timing across the hierarchy meets every path on the final layouts
-  (setup +1.7 ps at SS, hold +12.6 ps at FF, [runs/flat_timing.rst](runs/flat_timing.rst)),
-  but the top uses more than 60% of the period on 154 lane pins, so the
-  lane's 60% port budgets are refuted and are to be set again.
 - The top's spares are 2.89% of its final cell area, because the clock tree
   and repairs added cells after the spares were sized at 3.5% of the placed
   area.
-- Revision A1 is not built.
+- Flat timing across the hierarchy meets every path on the final layouts
+  (setup +1.7 ps at SS, hold +12.6 ps at FF, with `top_full_4`, whose layout
+  is the one that `top_full_5` signed, [runs/flat_timing.rst](runs/flat_timing.rst)),
+  but the top uses more than 60% of the period on 154 lane pins, so the
+  lane's 60% port budgets are refuted and are to be set again.
 
-Two surviving mutants change only power (a read enable and a clock-gate
-enable held on) and have no port-visible effect, so no test catches them;
-they are listed in [tb/README.rst](tb/README.rst).
+Revision A1 is not built. Two surviving mutants change only power (a read
+enable and a clock-gate enable held on) and have no port-visible effect, so
+no test catches them; they are listed in [tb/README.rst](tb/README.rst).
 
 ## Using the repository
 
