@@ -30,3 +30,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 56% utilization of the frozen RTL's placed cells, spares and macros
+# (86.40 x 172.26 um holds 56.8%, so 56% gives about 15,100 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 15100

@@ -80,3 +80,9 @@ load_ff = 5.0
 figure = "cu16_cycles_at_8"
 value = "bench_cu16_cycles * bench_multipliers / 8"
 max = 640
+
+# four lanes at their 56% outline in a row with channels, the CU-buffer and
+# output columns and the spine (422.93 x 188.46 um with the lanes at 56.8%)
+[[goal]]
+figure = "die_area_um2"
+max = 80800
