@@ -54,3 +54,11 @@ set_input_delay {*}$outside -max 400 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# With scan_en at 0 no flip-flop captures its scan input, and the chains'
+# outputs are observed only in shift, so the scan data ports need no setup
+# here; hold stays timed. The equivalence proof of the functional mode
+# (scan_en held at 0, scan_out left out) shows that no register or other
+# output depends on scan_in.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

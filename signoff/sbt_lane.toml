@@ -14,11 +14,30 @@ sdc = ["constraints/sbt_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/sbt_lane_shift.sdc"]
 
-# Every lane port is registered inside the lane, so 60% of the period is left to the top's side of each path.
+# Every lane port is registered inside the lane. Each interface keeps the
+# share of the period outside the lane that its constraints give it.
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# broadcast, candidate and level stream, whose top ends stand at the far end of the spine
+[[timing.port]]
+name = ["bc_*", "cand_*", "out_*"]
+modes = ["func"]
+input_pct = [0.0, 72.0]
+output_pct = [0.0, 72.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# cost and select, to and from decide
+[[timing.port]]
+name = ["cost_*", "sel_*"]
+modes = ["func"]
+input_pct = [0.0, 68.0]
+output_pct = [0.0, 68.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
