@@ -19,6 +19,8 @@ set ::env(SDC_FILE) $view_sdc
 # corner's clock-to-output
 set corner $::env(VIEW_CORNER)
 set ::env(LIB_FILES) $::env(VIEW_LIB_FILES)
+# a block inside takes its own view of the same corner
+set ::env(ADDITIONAL_LIBS) [string map [list _slow.lib _$corner.lib] $::env(ADDITIONAL_LIBS)]
 set ::clock_tree_built 1
 load_stage 6_final
 run_tool_step extraction

@@ -72,29 +72,6 @@ dict for {name entries} $memory_pins {
 detailed_placement
 global_connect
 
-# useful skew at a block: buffers in series ahead of its clock pin
-set delay_buffer [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-foreach entry $::env(BLOCK_CLOCK_DELAY) {
-  lassign [split $entry :] name count
-  set inst [[block] findInst $name]
-  set iterm [$inst findITerm $::env(BLOCK_CLOCK_PIN)]
-  set place [pin_centre $iterm]
-  for {set index 0} {$index < $count} {incr index} {
-    set feed [$iterm getNet]
-    set buffer [odb::dbInst_create [block] $delay_buffer clkbuf_delay_${name}_$index]
-    set clock_net [odb::dbNet_create [block] clknet_delay_${name}_$index]
-    $clock_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm $::env(CTS_BUFFER_INPUT)] connect $feed
-    [$buffer findITerm $::env(CTS_BUFFER_OUTPUT)] connect $clock_net
-    $iterm connect $clock_net
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-  }
-  puts "$name: $count delay buffers ahead of its clock pin"
-}
-detailed_placement
-
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints

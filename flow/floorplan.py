@@ -360,7 +360,7 @@ def main():
         out.write("set unit_regions {\n")
         for name, pattern, boxes in regions:
             boxes = " ".join("{" + " ".join(f"{v:.4f}" for v in box) + "}" for box in boxes)
-            out.write(f"  {{{name} {pattern} {{{boxes}}}}}\n")
+            out.write(f"  {{{name} {{{pattern}}} {{{boxes}}}}}\n")
         out.write("}\n")
         out.write("set pin_places {\n")
         for port, layer, x, y in pins:

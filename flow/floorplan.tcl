@@ -42,8 +42,9 @@ foreach place $pin_places {
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # regions that hold each unit's cells near its data
+# a cell goes to the first region whose patterns match it
 foreach region $unit_regions {
-  lassign $region name pattern boxes
+  lassign $region name patterns boxes
   set fence [odb::dbRegion_create [block] $name]
   $fence setRegionType INCLUSIVE
   foreach box $boxes {
@@ -53,13 +54,19 @@ foreach region $unit_regions {
   set group [odb::dbGroup_create $fence $name]
   set members 0
   foreach inst [[block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
   if {$members == 0} {
-    error "no cell matches $pattern for the region $name"
+    error "no cell matches $patterns for the region $name"
   }
   puts "region $name: $members cells"
 }

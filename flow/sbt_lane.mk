@@ -37,6 +37,8 @@ export PDN_TCL = flow/pdn_lane.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST_PORT = 0
 export SPARE_REACH = 15
+# final over globally placed cell area of the last routed lane (4,311 of 3,916 um2 without spares)
+export SPARE_GROWTH = 1.10
 export SPARE_CLUSTER = *u_quantizer.lambda_q*
 export SPARE_CLUSTER_GROUPS = 4
 export SPINE_SPARE_PITCH =
@@ -53,8 +55,6 @@ export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
-export BLOCK_CLOCK_DELAY =
-export BLOCK_CLOCK_PIN =
 
 # repair after the tree and on global routes
 export SETUP_MARGIN = 10

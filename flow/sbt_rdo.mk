@@ -38,6 +38,9 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
 export SPARE_SHARE = 0.035
 export SPARE_REACH = 30
+# final over globally placed cell area of the last routed top (3,205 of 2,734 um2
+# without spares), so that the spares stay above 3% of the final area
+export SPARE_GROWTH = 1.17
 export SPARE_CLUSTER = *u_decide*
 export SPARE_CLUSTER_GROUPS = 4
 export SPINE_SPARE_PITCH = 100
@@ -57,12 +60,6 @@ export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
-# The tree balances each lane on the longest internal latency of its view,
-# which clocks the lanes' flops ahead of the top's. Buffers ahead of the clock
-# pins of the two east lanes give part of that back to their inputs from the
-# west (scan chains and broadcast), at the cost of outputs that stop near them.
-export BLOCK_CLOCK_PIN = clk
-export BLOCK_CLOCK_DELAY = u_lane3:4 u_lane2:2
 
 # repair after the tree and on global routes
 export SETUP_MARGIN = 10

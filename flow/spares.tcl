@@ -42,7 +42,8 @@ foreach point $cluster {
 puts $out "cluster [microns [expr {$cx / [llength $cluster]}]] [microns [expr {$cy / [llength $cluster]}]]"
 puts $out "cells $cell_area"
 puts $out "reach $::env(SPARE_REACH)"
-puts $out "share $::env(SPARE_SHARE)"
+# the share is of the final cell area, which the tree and repairs make larger
+puts $out "share [expr {$::env(SPARE_SHARE) * $::env(SPARE_GROWTH)}]"
 puts $out "cluster_groups $::env(SPARE_CLUSTER_GROUPS)"
 if {$::env(SPINE_SPARE_PITCH) ne ""} {
   set spine_y [expr {([$core yMin] + $lowest_block) / 2}]
