@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 # the levels. The shares outside the lane come from flat timing of the final
 # layouts, per interface, as derived in the constraints document.
 set spine_budget [expr {0.72 * $period}]
-set decide_budget [expr {0.68 * $period}]
+set decide_budget [expr {0.75 * $period}]
 set base_budget [expr {0.60 * $period}]
 
 # reset from the top

@@ -2,12 +2,14 @@ source $::env(FLOW_DIR)/common.tcl
 
 # the timing view is written in a session of its own, from constraints without
 # the driving cells of the inputs, which would otherwise count into every arc
-# and show the level above too little hold
+# and show the level above too little hold, and without the scan ports' setup
+# exceptions, which the level above sets for its own ports; a scan input with
+# no setup arc would look asynchronous there
 set source [open $::env(SDC_FILE)]
 set view_sdc $build/abstract.sdc
 set out [open $view_sdc w]
 foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
+  if {![regexp {^\s*set_driving_cell\s} $line] && ![regexp {^\s*set_false_path -setup .*scan_} $line]} {
     puts $out $line
   }
 }

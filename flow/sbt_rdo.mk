@@ -66,6 +66,8 @@ export SETUP_MARGIN = 10
 # flat timing reads hold inside a block a few ps worse than the block alone, and
 # the memories' hold needs room too
 export HOLD_MARGIN = 15
+# flat timing read the CU-stream port registers 13 ps short of hold (top_b)
+export PORT_HOLD_MARGIN = 30
 
 # routing
 export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.25 M7:0.25

@@ -32,12 +32,12 @@ output_pct = [0.0, 72.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# cost and select, to and from decide
+# cost and select, to and from decide, whose enables fan out widely there
 [[timing.port]]
 name = ["cost_*", "sel_*"]
 modes = ["func"]
-input_pct = [0.0, 68.0]
-output_pct = [0.0, 68.0]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
