@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -35,35 +37,84 @@ def arguments(argv):
     return parser.parse_args(argv)
 
 
-def lane_budgets(lane_config, mode):
-    """Least and most delay outside the lane, in percent of the period, for inputs and outputs."""
+def port_entries(lane_config):
+    """The lane's [[timing.port]] entries, each with its names, modes and input and output shares."""
+    known_modes = {mode.get("name") for mode in lane_config.get("mode", [])}
+    entries = []
     for port in lane_config.get("timing", {}).get("port", []):
-        if "*" in port.get("name", []) and mode in port.get("modes", [mode]):
-            if "input_pct" not in port or "output_pct" not in port:
-                raise CannotRun("the lane's [[timing.port]] entry for every port gives no input_pct and output_pct")
-            return port["input_pct"], port["output_pct"]
-    raise CannotRun(f"the lane's configuration has no [[timing.port]] entry for every port in mode {mode}")
+        names = port.get("name", [])
+        names = [names] if isinstance(names, str) else list(names)
+        if not names:
+            raise CannotRun("a [[timing.port]] entry of the lane has no name")
+        label = " ".join(names)
+        modes = port.get("modes")
+        for mode in modes or []:
+            if mode not in known_modes:
+                raise CannotRun(f"the lane's [[timing.port]] entry {label} names mode {mode}, "
+                                f"which the lane's configuration does not have")
+        shares = []
+        for key in ("input_pct", "output_pct"):
+            value = port.get(key)
+            if (not isinstance(value, list) or len(value) != 2
+                    or not all(isinstance(share, (int, float)) for share in value) or value[0] > value[1]):
+                raise CannotRun(f"the lane's [[timing.port]] entry {label} gives no {key} as [least, most]")
+            shares.append((float(value[0]), float(value[1])))
+        entries.append({"names": names, "label": label, "modes": modes, "input": shares[0], "output": shares[1]})
+    if not entries:
+        raise CannotRun("the lane's configuration has no [[timing.port]] entry")
+    return entries
 
 
-def crossing(pin, clock_means, period, hold_uncertainty, setup_uncertainty, budgets):
-    """Slack of the lane's budget on one pin, in ps, from the flat path through it."""
+def matches(pattern, pin):
+    """Pattern against a pin with and without its bit index; brackets are literal, as in SDC."""
+    glob = "".join("[[]" if char == "[" else "[]]" if char == "]" else char for char in pattern)
+    return fnmatchcase(pin, glob) or fnmatchcase(re.sub(r"\[\d+\]$", "", pin), glob)
+
+
+def pin_budgets(entries, mode, pins, clock_pins):
+    """Interface and binding shares of each lane pin in a mode, from every entry that matches it."""
+    for entry in entries:
+        for pattern in entry["names"]:
+            if not any(matches(pattern, pin) for pin in pins | clock_pins):
+                raise CannotRun(f"{pattern} of the lane's [[timing.port]] entry {entry['label']} matches no lane pin")
+    applied = [entry for entry in entries if entry["modes"] is None or mode in entry["modes"]]
+    budgets, uncovered = {}, []
+    for pin in sorted(pins):
+        found = [entry for entry in applied if any(matches(pattern, pin) for pattern in entry["names"])]
+        if not found:
+            uncovered.append(pin)
+            continue
+
+        # the entry for every port is the interface only where no named entry takes the pin
+        named = [entry for entry in found if "*" not in entry["names"]] or found
+        interface = " + ".join(entry["label"] for entry in named)
+        shares = {direction: (max(entry[direction][0] for entry in found), max(entry[direction][1] for entry in found))
+                  for direction in ("input", "output")}
+        budgets[pin] = (interface, shares)
+    if uncovered:
+        raise CannotRun(f"no [[timing.port]] entry of the lane covers {len(uncovered)} lane pins in mode {mode}, "
+                        f"first {uncovered[0]}")
+    return budgets
+
+
+def crossing(pin, clock_means, period, hold_uncertainty, setup_uncertainty, shares):
+    """Delay outside the lane on one pin and the budget slack against its shares, in ps."""
     instance, name, direction, side, slack, arrival = pin[1:7]
     slack, arrival = number(slack), number(arrival)
     mean = clock_means[instance]
-    (input_least, input_most), (output_least, output_most) = budgets
-    if direction == "input" and side == "max":
-        return 0.01 * input_most * period - (arrival - mean)
+    least, most = (0.01 * share * period for share in shares[direction])
     if direction == "input":
-        return arrival - mean - 0.01 * input_least * period
-    if side == "max":
-        return arrival + slack - mean - (period - setup_uncertainty - 0.01 * output_most * period)
-    return mean + hold_uncertainty - 0.01 * output_least * period - (arrival - slack)
+        outside = arrival - mean
+    elif side == "max":
+        outside = period - setup_uncertainty - (arrival + slack - mean)
+    else:
+        outside = mean + hold_uncertainty - (arrival - slack)
+    return outside, (most - outside if side == "max" else outside - least)
 
 
-def session(args, lane_config, mode, corner, fields_of):
+def session(args, lane_config, entries, mode, corner, fields_of):
     """Items of one mode and corner, as (verdict, name, text), and the crossing paths."""
     period, hold_uncertainty, setup_uncertainty = runs.clocks(lane_config, mode)
-    budgets = lane_budgets(lane_config, mode)
     label = f"{mode}/{corner}"
     items = []
     instances = {fields[1]: fields for fields in fields_of("instance")}
@@ -102,27 +153,56 @@ def session(args, lane_config, mode, corner, fields_of):
     untimed = [fields for fields in fields_of("pin") if fields[5] == "none" and fields[4] in ("max", "min")]
     if not timed:
         raise CannotRun(f"{label}: no timed path crosses a lane boundary")
+    own_pins = [fields for fields in fields_of("pin") if fields[1] in args.instances]
+    clock_pins = {fields[2] for fields in own_pins if fields[4] == "clock"}
+    budgets = pin_budgets(entries, mode, {fields[2] for fields in own_pins} - clock_pins, clock_pins)
+
     paths = []
     for fields in timed:
-        budget = crossing(fields, clock_means, period, hold_uncertainty, setup_uncertainty, budgets)
-        paths.append((fields, number(fields[5]), budget))
+        interface, shares = budgets[fields[2]]
+        outside, budget = crossing(fields, clock_means, period, hold_uncertainty, setup_uncertainty, shares)
+        share = shares[fields[3]][0 if fields[4] == "min" else 1]
+        paths.append((fields, number(fields[5]), budget, outside, share, interface))
+    interfaces = sorted({path[5] for path in paths}, key=lambda interface: (interface == "*", interface))
+
+    # least budget slack of each interface, worst first
     for direction in ("input", "output"):
         for side, kind in (("max", "setup"), ("min", "hold")):
             chosen = [path for path in paths if path[0][3] == direction and path[0][4] == side]
             if not chosen:
                 continue
             worst_slack = min(chosen, key=lambda path: path[1])
-            worst_budget = min(chosen, key=lambda path: path[2])
-            pin = f"{worst_budget[0][1]}/{worst_budget[0][2]}"
             pins = {(path[0][1], path[0][2]) for path in chosen}
             short = {(path[0][1], path[0][2]) for path in chosen if path[2] < 0}
-            share = budgets[0 if direction == "input" else 1][1 if side == "max" else 0]
-            verdict = "PASS" if worst_budget[2] >= 0 else "FAIL"
+            worst = [min((path for path in chosen if path[5] == interface), key=lambda path: path[2])
+                     for interface in interfaces if any(path[5] == interface for path in chosen)]
+            worst.sort(key=lambda path: path[2])
+            held = "; ".join(f"{path[2]:.1f} ps at {path[0][1]}/{path[0][2]} held to {path[4]:g}% by {path[5]}"
+                             for path in worst)
+            verdict = "PASS" if worst[0][2] >= 0 else "FAIL"
             items.append((verdict, f"budget/{label}/{direction}/{kind}",
-                          f"{len(short)} of {len(pins)} pins short, "
-                          f"least budget slack {worst_budget[2]:.1f} ps at {pin} "
-                          f"({share:g}% of {period:.1f} ps outside); least path slack {worst_slack[1]:.1f} ps "
-                          f"at {worst_slack[0][1]}/{worst_slack[0][2]}"))
+                          f"{len(short)} of {len(pins)} pins short, least path slack {worst_slack[1]:.1f} ps "
+                          f"at {worst_slack[0][1]}/{worst_slack[0][2]}; least budget slack per interface "
+                          f"(share of {period:.1f} ps outside the lane): {held}"))
+
+    # largest delay outside on setup paths and least on hold paths, per interface
+    uses = []
+    for interface in interfaces:
+        figures = []
+        for direction in ("input", "output"):
+            found = []
+            for side, pick in (("max", max), ("min", min)):
+                chosen = [path for path in paths if path[5] == interface and path[0][3] == direction
+                          and path[0][4] == side]
+                if chosen:
+                    path = pick(chosen, key=lambda path: path[3])
+                    found.append(f"{'most' if side == 'max' else 'least'} {100.0 * path[3] / period:.1f}% "
+                                 f"({path[3]:.1f} ps, {path[0][1]}/{path[0][2]})")
+            if found:
+                figures.append(f"{direction} " + ", ".join(found))
+        uses.append(f"{interface}: " + "; ".join(figures))
+    items.append(("NOTE", f"outside/{label}", f"delay outside the lane per interface, in % of {period:.1f} ps: "
+                  + " | ".join(uses)))
     means = ", ".join(f"{instance} {clock_means[instance]:.1f}" for instance in args.instances)
     items.append(("NOTE", f"clock/{label}", f"mean clock arrival at each copy's flip-flops (ps): {means}"))
     if untimed:
@@ -138,6 +218,7 @@ def main(argv=None):
     try:
         top_config = runs.read_config(args.config)
         lane_config = runs.read_config(args.lane_config)
+        entries = port_entries(lane_config)
         memories = runs.memories(top_config, lane_config)
         all_modes = runs.modes(top_config)
         chosen_modes = args.modes or list(all_modes)
@@ -185,7 +266,7 @@ def main(argv=None):
             def fields_of(kind, records=records):
                 return [fields for fields in records if fields[0] == kind]
 
-            found, paths = session(args, lane_config, mode, corner, fields_of)
+            found, paths = session(args, lane_config, entries, mode, corner, fields_of)
             items += found
             crossings += [(mode, corner, *path) for path in paths]
     except (CannotRun, OSError, ValueError, KeyError, IndexError) as error:
@@ -206,11 +287,12 @@ def main(argv=None):
 
     print()
     for order, key in (("path slack", 3), ("budget slack", 4)):
-        print(f"worst crossing pins by {order} (path slack, budget slack, mode/corner, lane pin, at the lane cell)")
+        print(f"worst crossing pins by {order} (path slack, budget slack, share held to, mode/corner, lane pin, "
+              f"at the lane cell)")
         for side, kind in (("max", "setup"), ("min", "hold")):
             worst = sorted((path for path in crossings if path[2][4] == side), key=lambda path: path[key])
-            for mode, corner, fields, slack, budget in worst[:SHOWN_PATHS]:
-                print(f"  {kind:<5} {slack:8.1f} {budget:8.1f}  {mode}/{corner}  {fields[1]}/{fields[2]} "
+            for mode, corner, fields, slack, budget, _, share, _ in worst[:SHOWN_PATHS]:
+                print(f"  {kind:<5} {slack:8.1f} {budget:8.1f} {share:5g}%  {mode}/{corner}  {fields[1]}/{fields[2]} "
                       f"({fields[3]}) at {fields[7]} ({fields[8]})")
     print(f"full paths: {out}/MODE/CORNER/crossing_paths.txt and worst_paths.txt")
 

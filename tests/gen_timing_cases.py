@@ -213,12 +213,29 @@ sdc = ["tests/cases/timing/lane_func.sdc"]
 name = ["clk"]
 period_ns = 0.8888
 uncertainty_ns = [0.008, 0.025]
-
-[[timing.port]]
-name = ["*"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
 """
+
+
+def quoted(words):
+    return "[" + ", ".join(f'"{word}"' for word in words) + "]"
+
+
+def port_entry(names, inputs=(0.0, 60.0), outputs=(0.0, 60.0), modes=(), input_key="input_pct"):
+    """One [[timing.port]] entry of the lane's configuration."""
+    lines = ["", "[[timing.port]]", f"name = {quoted(names)}"]
+    if modes:
+        lines.append(f"modes = {quoted(modes)}")
+    lines.append(f"{input_key} = [{inputs[0]:.1f}, {inputs[1]:.1f}]")
+    lines.append(f"output_pct = [{outputs[0]:.1f}, {outputs[1]:.1f}]")
+    return "\n".join(lines) + "\n"
+
+
+# The good top's shortest output hold path leaves 49 ps outside the lane at
+# the slow corner and 23 ps at the fast one, so an 8% least share (71 ps)
+# fails dout[0] and dout[1] at both corners while "*" passes them.
+EVERY_PORT = port_entry(["*"])
+INPUTS = port_entry(["din"], (0.0, 72.0), (0.0, 72.0), ["func"])
+FIRST_OUTPUTS = port_entry(["dout[0]", "dout[1]"], (0.0, 68.0), (8.0, 68.0), ["func"])
 
 
 def cases():
@@ -241,7 +258,15 @@ def cases():
         "lane_func.sdc": SDC.replace("DELAY", "[expr {0.6 * $period}]").replace("NAMES_IN", "din*")
                             .replace("NAMES_OUT", "dout*"),
         "top.toml": TOP_CONFIG,
-        "lane.toml": LANE_CONFIG,
+        "lane.toml": LANE_CONFIG + EVERY_PORT,
+        "lane_tight.toml": LANE_CONFIG + EVERY_PORT + INPUTS + FIRST_OUTPUTS,
+        "lane_unmatched.toml": LANE_CONFIG + EVERY_PORT + port_entry(["din", "sel_*"], (0.0, 72.0), (0.0, 72.0),
+                                                                     ["func"]),
+        "lane_uncovered.toml": LANE_CONFIG + INPUTS + FIRST_OUTPUTS,
+        "lane_no_share.toml": LANE_CONFIG + EVERY_PORT + port_entry(["din"], (0.0, 0.6), (0.0, 72.0), ["func"],
+                                                                    input_key="input_ns"),
+        "lane_unknown_mode.toml": LANE_CONFIG + EVERY_PORT + port_entry(["din"], (0.0, 72.0), (0.0, 72.0),
+                                                                        ["scan"]),
     }
 
 
