@@ -329,6 +329,25 @@ pass from ``u_lvl`` into ``u_trp1``, frees ``u_lvl``, and runs the horizontal
 pass, streaming the reconstructed residual. Forward work resumes after the
 emit.
 
+Two enables of the lane save power and change no output. They are active only
+in the cycles below, and the lane's assertions check both rules in simulation.
+
+=====================  ===============================================================
+enable                 active
+=====================  ===============================================================
+``u_lvl`` read         one cycle for each level that the emit streams, and one cycle
+                       for each level that the vertical inverse pass fetches, both
+                       while the emit is busy
+emit clock gate        the cycle in which the lane controller starts an emit, every
+                       cycle until the emit has sent its last beat and is idle
+                       again, and every reset cycle
+=====================  ===============================================================
+
+The traceback only writes ``u_lvl``, and the cost comparison uses the held
+registers, so ``u_lvl`` is never read outside an emit and its output holds
+between reads. In scan shift the test enable opens the emit clock gate like
+every other gate.
+
 The trellis keeps its per-step record (``t0``, the sign and the four decision
 bits, 20 bits) in ``u_trp1``, two steps a word: step ``i`` in word
 ``i >> 1``, at bits 19:0 when ``i`` is even and bits 51:32 when it is odd.

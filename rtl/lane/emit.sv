@@ -311,4 +311,19 @@ module emit (
   assign busy = state != IDLE;
   assign clock_en = busy || go;
 
+  // checks wait for the first reset, because simulation may start from any state
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // u_lvl is read for the level beats and for pass A alone
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed && lvl_rd_en) begin
+      assert (state == LEVELS || state == PASSA);
+    end
+  end
+
 endmodule

@@ -97,4 +97,27 @@ module level_store (
     end
   end
 
+  // checks wait for the first reset, because simulation may start from any state
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // u_lvl reads only on lvl_rd_en, so its output holds in between
+  logic        read_enable_q;
+  logic [63:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    read_enable_q <= lvl_rd_en;
+    read_data_q <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && !read_enable_q) begin
+      assert (read_data === read_data_q);
+    end
+  end
+
 endmodule

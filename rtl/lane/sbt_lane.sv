@@ -445,4 +445,17 @@ module sbt_lane
     .out_last       (out_last)
   );
 
+  // power rules of u_lvl and the emit clock
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed && lvl_rd_en) begin
+      assert (emit_busy);
+    end
+  end
+
+  always_ff @(posedge emit_clk) begin
+    if (!rst && checks_armed && !scan_en) begin
+      assert (emit_clock_en);
+    end
+  end
+
 endmodule
