@@ -97,7 +97,7 @@ bits       field       meaning
 59:58      wcode       width code of the CU
 61:60      hcode       height code of the CU
 62         packet      1 when a level packet follows for this CU
-63         reserved    0 in revision A0
+63         saturated   0 in revision A0, the sticky saturation flag in revision A1
 =========  ==========  =======================================================
 
 A record leaves within 6 cycles of the cycle in which the last cost of its CU
@@ -172,6 +172,45 @@ packet. The first beat can be accepted at the fourth rising edge after
 sets the configuration and rate tables to zero, so a configuration packet must
 come before the first CU that should have a valid candidate. SRAM contents are
 not cleared. There is one clock domain, so there is no partial reset.
+
+Revision A1
+-----------
+
+Revision A1 changes two things that are seen at the ports. Everything else in
+this document holds for both revisions.
+
+A quarter candidate (4 to 7) is evaluated with twice the configured lambda,
+which doubles its rate term as the specification's branch metrics give. Its
+cost and levels, and the winner of its CU, can therefore differ from revision
+A0. The configured lambda stays a 16-bit field.
+
+Bit 63 of the result record becomes a sticky saturation flag. A flag register
+in ``decide`` is set at every rising edge at which a lane has ``cost_valid``
+and ``cost_sat`` high, and is cleared at every rising edge at which the top's
+reset register is low. A record copies that register when it is loaded into
+the result port register, so it carries the flag when a saturated cost
+reached the top at an earlier edge since the last reset. ``cost_sat`` is
+high when a branch metric of the candidate was clipped, its offset saturated
+or its cost saturated.
+
+The rule has these consequences at the ports:
+
+- The record of a CU with a saturated candidate has bit 63 set, because it is
+  loaded at least two edges after the last cost of its CU.
+- Every record that leaves after a record with bit 63 set also has it set,
+  until the next reset.
+- A record that is offered while no CU with a saturated candidate has had its
+  last beat accepted since the last reset has bit 63 clear.
+- Bit 63 does not change while a record waits for ``res_ready``.
+
+A record of another CU that is loaded after the saturated cost arrived
+carries the flag too, even when that CU came earlier in the stream. Which
+record carries the flag first therefore depends on when the lanes return
+their costs, and only the rules above are fixed.
+
+Only a reset clears the flag. A cost that a lane returns before a reset
+cannot set it after the reset, because the lanes are reset one cycle after
+the top's reset register and released one cycle after it.
 
 Lane ports
 ----------
