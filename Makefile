@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 include tools/tools.mk
+include flow/a1.mk
 
 LEVELS = sbt_lane sbt_rdo
 STAGES = synth floorplan grid gplace place cts route final equivalence
@@ -25,6 +26,21 @@ $(LEVEL_TARGETS):
 
 # the top places its lanes from the routed lane's views and GDS
 $(addprefix sbt_rdo-,floorplan grid gplace place cts route final picture equivalence): sbt_lane-abstract
+
+# revision A1: the patched tree of eco/, then the metal-only change on each
+# routed A0 level, the lane first, whose A1 views the top places; A0_BUILD may
+# name another folder of A0 layouts, which are then taken as they are
+A1_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk A1_TREE=$(A1_TREE)
+.PHONY: a1 a1-equivalence a1-xor
+a1: $(if $(A0_BUILD),,final abstract) a1-tree
+	+$(A1_MAKE) LEVEL=sbt_lane a1
+	+$(A1_MAKE) LEVEL=sbt_rdo a1
+a1-equivalence: a1
+	+$(A1_MAKE) LEVEL=sbt_lane equivalence
+	+$(A1_MAKE) LEVEL=sbt_rdo equivalence
+a1-xor: a1
+	+$(A1_MAKE) LEVEL=sbt_lane xor xor-fault
+	+$(A1_MAKE) LEVEL=sbt_rdo xor
 
 # checks of every landing
 CI = build/ci
@@ -81,9 +97,9 @@ ci-scan-lane: sbt_lane-gplace
 # level and the own checks on the final layouts; every step runs, and the
 # last line counts what failed
 SIGNOFF_OUT = build/signoff
-SIGNOFF_STEPS = signoff-lane signoff-top own-floorplan own-spares own-vt own-reset own-scan own-flat own-clocks
+SIGNOFF_STEPS = signoff-lane signoff-top signoff-lane-a1 signoff-top-a1 own-xor own-floorplan own-spares own-vt own-reset own-scan own-flat own-clocks
 .PHONY: signoff $(SIGNOFF_STEPS)
-signoff: final abstract
+signoff: final abstract a1 a1-equivalence
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -97,6 +113,13 @@ signoff-lane:
 	signoff run signoff/sbt_lane.toml --out $(SIGNOFF_OUT)/sbt_lane -j 4
 signoff-top:
 	signoff run signoff/sbt_rdo.toml --out $(SIGNOFF_OUT)/sbt_rdo -j 4
+signoff-lane-a1:
+	signoff run signoff/sbt_lane_a1.toml --out $(SIGNOFF_OUT)/sbt_lane_a1 -j 4
+signoff-top-a1:
+	signoff run signoff/sbt_rdo_a1.toml --out $(SIGNOFF_OUT)/sbt_rdo_a1 -j 4
+own-xor:
+	+$(A1_MAKE) LEVEL=sbt_lane xor xor-fault
+	+$(A1_MAKE) LEVEL=sbt_rdo xor
 own-floorplan:
 	python3 scripts/check_floorplan.py --level lane --def build/sbt_lane/6_final.def --settings flow/sbt_lane.mk
 	python3 scripts/check_floorplan.py --level top --def build/sbt_rdo/6_final.def --lef build/sbt_lane/sbt_lane.lef --settings flow/sbt_rdo.mk
@@ -135,14 +158,73 @@ own-clocks:
 	  --lane-spef fast=$(LANE_SIGNOFF)/parasitics/FF.spef \
 	  --parasitics "sign-off extraction of both levels" --out build/timing_checks/clock_top
 
-# hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff: final abstract sbt_rdo-abstract
+# The workload run at eight multipliers, outside sign-off. The package is
+# copied under build/ with N_MULT changed, because the RTL stays at its own
+# value. The run fails like the bench's own when the figure is over 640.
+BENCH8 = build/bench8
+.PHONY: bench-8
+bench-8:
+	@rm -rf $(BENCH8) && mkdir -p $(BENCH8)
+	sed 's/^\(  localparam int N_MULT = \)[0-9]*;/\18;/' rtl/common/sbt_pkg.sv > $(BENCH8)/sbt_pkg.sv
+	grep -q '^  localparam int N_MULT = 8;' $(BENCH8)/sbt_pkg.sv
+	sed -e 's|"rtl/common/sbt_pkg.sv"|"$(BENCH8)/sbt_pkg.sv"|' -e 's|+multipliers=[0-9]*|+multipliers=8|' \
+	  designs/sbt_rdo.json > $(BENCH8)/design.json
+	grep -q '"$(BENCH8)/sbt_pkg.sv"' $(BENCH8)/design.json
+	grep -q '"+test=workload .*+multipliers=8"' $(BENCH8)/design.json
+	@status=0; \
+	python3 tb/run_bench.py --design $(BENCH8)/design.json --build $(BENCH8) --only workload \
+	  --simulator '$(SIMULATE)' || status=$$?; \
+	log=$$(ls $(BENCH8)/simulator/logs/test=workload*.log); \
+	grep -E '^(FIGURE|ERROR|BENCH)' $$log; \
+	grep -q '^FIGURE multipliers 8$$' $$log && grep -q '^FIGURE cu16_cycles [0-9]' $$log && exit $$status
+
+# hand-off views for chip integration, of revisions A0 and A1 at both levels
+BUILD ?= build
+HANDOFF ?= $(BUILD)/handoff
+REVISIONS = a0 a1
+VIEW_CORNERS = slow typical fast
+MODES = func shift
+.PHONY: handoff $(addprefix handoff-,$(REVISIONS))
+handoff: final abstract sbt_rdo-abstract a1 $(addprefix handoff-,$(REVISIONS))
+
+# A0 views are in BUILD/LEVEL and A1 views in BUILD/LEVEL_a1, under the same
+# names. Every view is checked for its level and corner before anything is
+# copied, so that a missing or misnamed view fails the target and leaves no
+# folder of that revision, not even an earlier one.
+$(addprefix handoff-,$(REVISIONS)): handoff-%:
+	@faults=0; \
+	fault() { echo "handoff $*: $$1"; faults=$$((faults + 1)); }; \
+	for level in $(LEVELS); do \
+	  source=$(BUILD)/$${level}$(if $(filter a1,$*),_a1); \
+	  views="$$source/6_final.gds $$source/6_final.v $$source/6_final.spef $$source/$$level.lef"; \
+	  views="$$views $(foreach corner,$(VIEW_CORNERS),$$source/$${level}_$(corner).lib)"; \
+	  views="$$views $(foreach mode,$(MODES),constraints/$${level}_$(mode).sdc)"; \
+	  for view in $$views; do \
+	    test -s $$view || fault "missing $$view"; \
+	  done; \
+	  test ! -s $$source/6_final.v || grep -q -m1 "^module $$level " $$source/6_final.v \
+	    || fault "$$source/6_final.v has no module $$level"; \
+	  test ! -s $$source/6_final.spef || grep -q -m1 "^\*DESIGN \"$$level\"" $$source/6_final.spef \
+	    || fault "$$source/6_final.spef is not of $$level"; \
+	  test ! -s $$source/$$level.lef || grep -q -m1 "^MACRO $$level$$" $$source/$$level.lef \
+	    || fault "$$source/$$level.lef has no macro $$level"; \
+	  for corner in $(VIEW_CORNERS); do \
+	    lib=$$source/$${level}_$$corner.lib; \
+	    test ! -s $$lib || grep -q -m1 "^library ($${level}_$$corner)" $$lib \
+	      || fault "$$lib is not the $$corner view of $$level"; \
+	  done; \
+	done; \
+	rm -rf $(HANDOFF)/$*; \
+	test $$faults -eq 0 || { echo "handoff $*: $$faults faults, nothing copied"; exit 1; }
 	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef build/$$level/$$level.lef $(HANDOFF)/$$level/; \
-	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  source=$(BUILD)/$${level}$(if $(filter a1,$*),_a1); \
+	  target=$(HANDOFF)/$*/$$level; \
+	  mkdir -p $$target; \
+	  for kind in gds v spef; do \
+	    cp $$source/6_final.$$kind $$target/$$level.$$kind; \
+	  done; \
+	  cp $$source/$$level.lef $(foreach corner,$(VIEW_CORNERS),$$source/$${level}_$(corner).lib) $$target/; \
+	  cp $(foreach mode,$(MODES),constraints/$${level}_$(mode).sdc) $$target/; \
+	  (cd $$target && sha256sum * > SHA256SUMS); \
 	done
-	@ls -R $(HANDOFF)
+	@ls -l $(HANDOFF)/$*/*
