@@ -29,9 +29,11 @@ set outside [at_mean_arrival clk]
 # Every lane port is registered at the lane's edge, so the inside of a path
 # needs only the boundary register, its pin route and the clock offset between
 # the levels. The shares outside the lane come from flat timing of the final
-# layouts, per interface, as derived in the constraints document.
+# layouts, per interface, as derived in the constraints document. Outputs get
+# the most, because the top takes the handshakes into deep control logic.
 set spine_budget [expr {0.72 * $period}]
 set decide_budget [expr {0.75 * $period}]
+set output_budget [expr {0.80 * $period}]
 set base_budget [expr {0.60 * $period}]
 
 # reset from the top
@@ -41,17 +43,17 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # broadcast
 set_input_delay {*}$outside -max $spine_budget [get_ports {bc_valid bc_kind* bc_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {bc_valid bc_kind* bc_data*}]
-set_output_delay {*}$outside -max $spine_budget [get_ports bc_free]
+set_output_delay {*}$outside -max $output_budget [get_ports bc_free]
 set_output_delay {*}$outside -min 0 [get_ports bc_free]
 
 # candidate descriptor
 set_input_delay {*}$outside -max $spine_budget [get_ports {cand_valid cand_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {cand_valid cand_data*}]
-set_output_delay {*}$outside -max $spine_budget [get_ports cand_ready]
+set_output_delay {*}$outside -max $output_budget [get_ports cand_ready]
 set_output_delay {*}$outside -min 0 [get_ports cand_ready]
 
 # cost
-set_output_delay {*}$outside -max $decide_budget [get_ports {cost_valid cost_data* cost_sat}]
+set_output_delay {*}$outside -max $output_budget [get_ports {cost_valid cost_data* cost_sat}]
 set_output_delay {*}$outside -min 0 [get_ports {cost_valid cost_data* cost_sat}]
 
 # emit or release
@@ -61,7 +63,7 @@ set_input_delay {*}$outside -min 0 [get_ports {sel_valid sel_data*}]
 # level stream
 set_input_delay {*}$outside -max $spine_budget [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
-set_output_delay {*}$outside -max $spine_budget [get_ports {out_valid out_data* out_last}]
+set_output_delay {*}$outside -max $output_budget [get_ports {out_valid out_data* out_last}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data* out_last}]
 
 # scan

@@ -18,9 +18,21 @@ The functional clock has a period of 888.8 ps (1.125 GHz) at the slow corner.
 Scan shift runs at 10 ns. In both modes the setup uncertainty is 25 ps and the
 hold uncertainty 8 ps, the limits of the specification. ``scan_en`` is held
 by case analysis, at 0 in ``func`` and at 1 in ``shift``. It also drives the
-test enable of every clock gate, so all gates are open in shift. This case
-analysis is the only exception in either level. There are no false paths,
-multicycle paths or clock groups.
+test enable of every clock gate, so all gates are open in shift. There are
+no multicycle paths or clock groups.
+
+In ``func`` the scan data ports of both levels carry a setup false path
+(``set_false_path -setup`` from ``scan_in*`` and to ``scan_out*``), and their
+hold stays timed. With ``scan_en`` at 0 every scan flip-flop takes its
+functional input, so no register captures a scan input, and the chains'
+outputs are observed only in shift. The equivalence proof of each level's
+final netlist against its RTL holds ``scan_en`` at 0, leaves ``scan_out`` out
+and keeps ``scan_in`` free, while the RTL does not read ``scan_in``. It
+therefore shows that no register and no other output depends on a scan input
+in the functional mode. Shift keeps the chains timed at 10 ns, setup and hold.
+The lane's timing views are written without this exception, so the top sees
+the setup arcs of the lane's scan pins and sets the exception for its own
+ports.
 
 Variation
 ---------
@@ -66,28 +78,42 @@ streams. The shift budget is 40% of the 10 ns period.
 Lane budgets
 ------------
 
-Every lane port is registered inside the lane, so the lane needs little time
-for its own side of a port path, while the top must carry the broadcast and the
-costs along the spine to all four lanes. The lane budgets therefore start
-from 60% of the period outside the lane, for inputs and for outputs alike:
+Every lane port is registered at the lane's edge, so the inside of a lane
+path holds only the boundary register's clock-to-output delay or setup time,
+the port buffer, the route between the pin and the register, and the clock
+offset between the levels. The top carries the broadcast and the candidate
+descriptor from ``dispatch`` at the west end of the spine to all four lanes,
+the costs to ``decide`` at its east end, and the level stream to the output
+stage in the east column, so the top takes most of the period:
 
-================  =================  =============  ==========
-mode              outside the lane   inside         load
-================  =================  =============  ==========
-``func``          533.3 ps           330.5 ps       10 fF
-``shift``         6,000 ps           3,975 ps       10 fF
-================  =================  =============  ==========
+=========================================  =========  ========  ==========  ==========
+interface                                  direction  outside   inside      load
+=========================================  =========  ========  ==========  ==========
+broadcast, candidate, level stream         input      72%       223.9 ps    10 fF
+cost and select                            input      75%       197.2 ps    10 fF
+every functional output                    output     80%       152.8 ps    10 fF
+reset (``rst_n``)                          input      60%       330.5 ps    10 fF
+every port in ``shift``                    both       60%       3,975 ps    10 fF
+=========================================  =========  ========  ==========  ==========
 
-The 330.5 ps inside holds a port register's clock-to-output delay and a
-buffer to a pin on the south edge, or a buffer and the route from a pin to a
-register, with room for the lane's clock tree. The setup uncertainty is taken
-from the lane's share, so the top keeps the whole 533.3 ps for its register
-and its route, of which the longest is the broadcast from ``dispatch`` to
-``u_lane3``. The lane's outputs drive 10 fF, which is about 60 um of M3 or M5
-at 0.16 fF/um (50 fF over 320 um of spine) and the top's first buffer. Every
-lane input is driven by a BUFx2, as at the top.
+The inside is the period less the outside share and the 25 ps of setup
+uncertainty, which the lane takes from its own share.
+
+The shares come from flat timing of the final layouts of both levels without
+clock offsets between the lanes (``runs/lane_budgets.rst``). The largest use
+of the outside on the setup side was 70.0% on the broadcast (``u_lane3``,
+the lane farthest from ``dispatch``), 52.1% on select, 76.3% on
+``cand_ready`` and 73.1% on ``cost_valid``. Those two outputs and
+``bc_free`` end in deep control logic at the top (the dispatch state, the
+enables and clock gate of ``decide``), which is why every output has 80%.
+Inside the lane they take a flip-flop's clock-to-output delay of about 60 ps
+at the slow corner, a port buffer and up to 40 um of route, and the lanes'
+port registers are clocked up to 50 ps ahead of their mean, which the
+outputs gain and the inputs lose. Each lane input drives a port buffer and
+the route to its register, and the 72% leaves 224 ps for that and for the
+hold buffers that the fast corner asks.
 
 The sign-off command judges each level against its own budgets and does not
-compare them. The split is confirmed only by flat timing across both levels,
-from each level's final netlist and parasitics, and that run has not been made
-yet.
+compare them. ``scripts/flat_timing.py`` links both final netlists with
+their parasitics and holds every lane pin to the share of its interface at
+both corners in both modes.

@@ -417,11 +417,23 @@ for the CU stream, 355 ps for the result record and 445 ps for the level
 stream, in both directions of each handshake, and 400 ps for the reset and
 scan ports in functional mode. In scan shift every port has 40% of the 10 ns
 period. The lane's budgets are the project's own. Each lane port is
-registered inside the lane, so a lane input has the time left after the top's
-launching register and the route along the spine. The first budgets give 60%
-of the period to the outside for inputs and outputs, which leaves 330.5 ps
-inside the lane after the setup uncertainty, and flat timing across the
-hierarchy tests the split.
+registered inside the lane, so the inside of a lane path holds only the
+boundary register, its pin route and the clock offset between the levels,
+and the top keeps most of the period for its launching or capturing logic
+and the route along the spine. The share of the period outside the lane is
+set per interface from flat timing of the final layouts:
+
+==============================================  ==========  ===========
+interface                                       inputs      outputs
+==============================================  ==========  ===========
+broadcast, candidate and level stream           72%         80%
+cost and select                                 75%         80%
+reset, and scan in scan shift                   60%         60%
+==============================================  ==========  ===========
+
+In the functional mode the scan data ports of both levels are not timed for
+setup, since no flip-flop captures its scan input while ``scan_en`` is 0.
+The derivation of these shares is in the constraints document.
 
 Floorplan
 ---------

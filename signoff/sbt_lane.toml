@@ -28,7 +28,7 @@ load_ff = 10.0
 name = ["bc_*", "cand_*", "out_*"]
 modes = ["func"]
 input_pct = [0.0, 72.0]
-output_pct = [0.0, 72.0]
+output_pct = [0.0, 80.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -37,7 +37,7 @@ load_ff = 10.0
 name = ["cost_*", "sel_*"]
 modes = ["func"]
 input_pct = [0.0, 75.0]
-output_pct = [0.0, 75.0]
+output_pct = [0.0, 80.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
