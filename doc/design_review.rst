@@ -220,3 +220,61 @@ the specification alone.
        ended.
      - assertion in the lane, bench runs ``stall_lvl`` and ``cases``
      - passes
+
+Closure findings
+----------------
+
+These came from flat timing, the mutant run and the throughput run of the
+closing layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - K1
+     - In the functional mode the top's scan inputs carried 400 ps, and the
+       chains of ``u_lane3`` cross about 420 um of the top unregistered. To
+       meet them the east lanes' clocks were delayed, the four lane copies
+       were clocked at 400, 411, 466 and 499 ps at SS, and 154 lane pins
+       broke the 60% lane budgets.
+     - medium
+     - A setup false path from ``scan_in*`` and to ``scan_out*`` in the
+       functional SDC of both levels, proved by the functional-mode
+       equivalence; no lane clock offsets.
+     - ``runs/scan_ports.rst``, flat timing, equivalence
+     - passes
+   * - K2
+     - The lane's 60% outside share: the top's side of the broadcast to
+       ``u_lane3`` needs 70% of the period, ``cand_ready`` and
+       ``cost_valid`` up to 76%.
+     - medium
+     - Budgets per interface: inputs 72% (75% for select), outputs 80%,
+       reset 60%.
+     - flat timing with every pin held to its interface's share
+     - see README
+   * - K3
+     - The read enable of ``u_lvl`` held high, or the emit clock gate held
+       open, changes no output, so the mutants survive every bench run.
+     - low
+     - The specification states when each enable is active (a power rule),
+       and lane assertions check it; each fails on its mutant in the bench.
+       The RTL changed after freeze by assertion lines only, with a
+       byte-identical netlist.
+     - bench with the assertions; the sign-off command's mutant run reads
+       the RTL without assertions, so both still survive there
+     - listed
+   * - K4
+     - At eight multipliers the 16x16 CU takes 692 cycles, over the 640 of
+       the plan: the quarter's second pass has four outputs a vector and
+       uses four multipliers, and about 114 cycles of latency do not scale.
+     - low
+     - None in A0: ``N_MULT`` is 4, where the goal's scaled figure is 598.
+       The figure is listed as open.
+     - ``make bench-8`` (``runs/eight_multipliers.rst``)
+     - open

@@ -44,6 +44,17 @@ sdc = ["constraints/sbt_rdo_func.sdc"]
 name = "shift"
 sdc = ["constraints/sbt_rdo_shift.sdc"]
 
+# Chains 0 to 31 pass through the top from its scan inputs to the lanes' own
+# chains. In the functional mode their setup is false-pathed, since with
+# scan_en at 0 no flip-flop captures a scan input, so the crossing check takes
+# them as asynchronous inputs; they carry no functional data in that mode.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan data into the lanes' chains, unused while scan_en is 0 (setup false path of the functional mode, proved by the functional-mode equivalence)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
