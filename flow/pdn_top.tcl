@@ -28,7 +28,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # stand close enough that no pin runs far to one of its own net; the spine
 # below keeps the sparse straps and its routing room.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells sbt_lane
-add_pdn_stripe -grid lanes -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 4.794
+# the pair's centres stand 0.336 um either side of the pins' middle
+set lane_height [expr {[[[ord::get_db] findMaster sbt_lane] getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set lane_offset [expr {fmod($lane_height / 2 - 0.336, 5.4)}]
+add_pdn_stripe -grid lanes -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset $lane_offset
 add_pdn_connect -grid lanes -layers {M5 M6}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.08 0.08}
 
