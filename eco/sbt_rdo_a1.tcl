@@ -125,7 +125,8 @@ set a0_cells [cell_places]
 global_route -start_incremental
 
 # Record bit 63 loads through an AND2 of the bit itself (an inverter on its
-# QN) and the hold term, which is low when a record is loaded.
+# QN, perhaps behind hold buffers) and the hold term, which is low when a
+# record is loaded.
 set flag_register [register u_decide.res_flag_q]
 set flag_load [[driver [[$flag_register findITerm D] getNet]] getInst]
 set flag_qn [[$flag_register findITerm QN] getNet]
@@ -135,7 +136,11 @@ foreach iterm [$flag_load getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
+  # hold buffers may stand between the inverter and the gate
   set source [[driver [$iterm getNet]] getInst]
+  while {[string match BUF* [[$source getMaster] getName]]} {
+    set source [[driver [[$source findITerm A] getNet]] getInst]
+  }
   if {[string match INV* [[$source getMaster] getName]] && [[$source findITerm A] getNet] eq $flag_qn} {
     set flag_now [$iterm getNet]
   } else {
