@@ -32,3 +32,16 @@ top_route,sbt_rdo,6_final,25368,3301.1,84.6,4.0,0.0,15.0,0,0,SLVT clock gate in 
 top_route,sbt_rdo,6_final,25365,3301.4,84.6,15.2,0.0,15.0,0,0,commit 3bdd323; post-route repair aims at 20 ps
 flat_timing,sbt_rdo,flat,,,,1.7,0.0,12.6,,,top_full_4 with lane_full_3; lane budgets refuted
 top_signoff,sbt_rdo,signoff,25365,3301.4,84.6,9.5,0.0,15.1,0,0,top_full_5; SIGNOFF PASS
+scan_ports,sbt_lane,6_final,31602,4487.5,58.9,4.1,0.0,11.5,0,0,lane at 72% and 68% outside; scan setup false paths
+scan_ports,sbt_rdo,5_route,,,,,,,,4251,spine-centre region for the lane-interface registers; route stopped with 4251 faults (congestion at the spine's west half); region dropped
+scan_ports,sbt_rdo,6_final,24669,3284.0,84.6,21.2,0.0,14.9,0,0,top_b; no lane clock offsets; flat hold -13.3 ps at the CU-stream port registers
+lane_budgets,sbt_lane,6_final,31602,4487.5,58.9,1.3,0.0,10.1,0,0,run_d; cost and select at 75%
+lane_budgets,sbt_rdo,6_final,,,84.6,21.0,0.0,16.3,0,0,run_d; port hold margin 30 ps; flat setup +18.9 ps hold +12.0 ps; cand_ready at 76.3% outside
+lane_budgets,sbt_lane,6_final,,4517.9,59.2,8.7,0.0,12.4,0,0,run_e; outputs at 80%
+lane_budgets,sbt_rdo,6_final,,3450.7,84.6,20.8,0.0,15.4,0,0,run_e; flat setup +21.3 ps hold +13.3 ps; every lane pin within its share
+lane_signoff,sbt_lane,signoff,32084,4517.9,59.2,9.8,0.0,10.2,0,0,lane_s3 with --record; SIGNOFF PASS
+top_signoff,sbt_rdo,signoff,,3450.7,84.6,25.0,0.0,15.2,0,0,top_s2; failed crossings (scan inputs), ir 1.14%, levels, record
+top_grid,sbt_rdo,signoff,,,,,,,,,trial with M5 straps over the memories: ir 1.12% at the east clock buffers; with one M7 pair more at the east edge: ir 0.83%
+a1,sbt_lane,signoff,32084,4517.9,59.2,9.4,0.0,10.3,0,0,lane_a1_s2 with --record; SIGNOFF PASS; 0 cells added removed or moved; lambda_q slack 399.7 ps before and 328.1 ps after
+top_grid,sbt_rdo,signoff,,,,,,,,,top_s3; ir 1.11% VDD at u_lane0 after the grid changes; lane M6 offset fixed for the former lane height
+top_grid,sbt_rdo,6_final,,,84.6,21.8,0.0,15.7,0,0,run_g; lane M6 straps centred on the lane pins; flat setup +22.7 ps hold +13.3 ps, every lane pin within its share
