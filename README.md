@@ -20,63 +20,92 @@ top with its four lanes.
 
 ## Targets and results
 
-The RTL is frozen at commit 2307e40. The lane figures come from the whole
-sign-off run `lane_full_3` on the layout of commit 6e6a878 and the top
-figures from `top_full_5` on the layout of commit 3bdd323 (`make final`),
-unless a row says otherwise. The records of those runs are in
-[runs/lane_route.rst](runs/lane_route.rst) and
-[runs/top_route.rst](runs/top_route.rst), and their figures in
-[runs/signoff.csv](runs/signoff.csv). Both levels together hold 118,056 cells.
+Revision A0 is the RTL frozen at commit 2307e40, with lane assertions added
+after freeze (review finding K3), and revision A1 adds the two metal-only
+changes of `eco/`. The layouts and figures below come from the flow at
+commit 0e5cbb9 (`make final`, `make a1`) and from the sign-off runs named in
+each column, whose figures are in [runs/signoff.csv](runs/signoff.csv):
+`lane_s3` and `lane_a1_s2` for the lane, `top_s4` and `top_a1_s2` for the top.
+The records are in [runs/](runs/).
 
-| target | required | lane (`sbt_lane`) | top (`sbt_rdo`) |
+| target | required | lane A0 (`lane_s3`) | top A0 (`top_s4`) |
 |---|---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +34.4 ps | +9.5 ps |
-| hold at FF, and at SS and TT | no negative slack | +12.6 ps | +15.1 ps |
-| scan shift, 100 MHz | no negative slack, chains whole | setup +3.73 ns; 8 chains of 586 pass the shift simulation | setup +5.49 ns; 36 chains pass |
-| uncertainty | 25 ps setup, 8 ps hold | in every SDC; sign-off `sdc` passes | the same |
-| port budgets | 400, 355 and 445 ps | 60% of the period outside (project's own) | in the SDC; `sdc` passes |
+| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +9.8 ps | +27.8 ps |
+| hold at FF, and at SS and TT | no negative slack | +10.2 ps | +15.3 ps |
+| scan shift, 100 MHz | no negative slack, chains whole | setup +3.75 ns; 8 chains pass the shift simulation | setup +4.96 ns; 36 chains pass the shift simulation |
+| uncertainty | 25 ps setup, 8 ps hold | in every SDC; `sdc` passes | the same |
+| port budgets | 400, 355 and 445 ps at the top | per interface, 60% to 80% of the period outside ([doc/constraints.rst](doc/constraints.rst)) | in the SDC; `sdc` passes |
 | lanes in a row, channels | at most 10 um, no cells | | 5.18 um, no cells |
-| lane aspect and die | about 2:1 | 86.40 x 172.26 um (1.99), 14,883 um2 | 422.93 x 188.46 um, 79,705 um2 |
-| utilization, spares included | 56% in each lane | 57.0% at placement, 58.9% routed | |
-| layers | lanes M1-M5, top M1-M7 | routing check passes with top layer M5 | routing check passes with top layer M7 |
-| SLVT share | at most 28% | 6.6% | 21.2% |
-| static IR drop | 2% per rail, 1% at each level | 0.44% | 0.88% VDD, 0.83% VSS |
-| macro power | 1.0, 0.7 and 0.4 mW | set in the limits | set in the limits |
-| spares | 3% of cell area, 15 um reach in a lane | 3.58%, farthest site 8.3 um | **2.89%** on the final layout (open) |
-| clock tree | skew and port spread within the sign-off's ASAP7 limits | skew 23.6 ps, latency 265 ps, slew 34.6 ps | skew 51.8 ps, latency 425 ps, slew 24.7 ps |
+| outline | lane at most 15,100 um2, top at most 80,800 um2 | 86.83 x 171.72 um, 14,911 um2 | 424.66 x 187.92 um, 79,801 um2 |
+| utilization, spares included | 56% in each lane | 57.1% at placement, 59.2% routed | |
+| layers | lanes M1-M5, top M1-M7 | routing check passes, top layer M5 | routing check passes, top layer M7 |
+| SLVT share | at most 28% | 10.5% | 21.4% |
+| static IR drop | 2% per rail, 1% at each level | 0.44% VDD, 0.40% VSS | 0.78% VDD, 0.75% VSS |
+| spares | 3% of cell area, 15 um reach in a lane | 3.55% of 4,517.9 um2 | 3.41% of 3,343.2 um2 |
+| clock tree | sign-off's ASAP7 limits | skew 19.2 ps, latency 227 ps, slew 32.4 ps | skew 38.5 ps, latency 409 ps, slew 26.7 ps |
 | DRC, LVS, routing | no marker | 0 DRC, 0 router violations, LVS passes | 0 DRC, 0 router violations, LVS passes |
-| cells | about 26,000 a lane, 14,000 at the top | 25,831 after synthesis | 14,778 after synthesis |
+| cells | about 26,000 a lane, 14,000 at the top | 26,177 after synthesis | 14,962 after synthesis; 119,624 at both levels |
 | multipliers per engine | 8 planned, 4 to 12 accepted | 4, nearest the cell estimate | |
-| 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled | |
-| record after the last cost | within 6 cycles | | assertion in `decide`, no failure in any run |
-| power on the workload | | 34.9 mW | 166.1 mW, lanes included |
+| 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled; **692 measured at 8** (`make bench-8`, open) | |
+| power on the workload | | 35.0 mW | 166.5 mW, lanes included |
+| flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +27.8 ps at SS, hold +13.0 ps at FF, every lane pin within its share; the most use of a share is 76.8% of the period at `u_lane0/cost_valid` against 80% | |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+
+Revision A1, on the same layouts with spares rewired:
+
+| target | required | lane A1 (`lane_a1_s2`) | top A1 (`top_a1_s2`) |
+|---|---|---|---|
+| cells added, removed, moved, resized | none | 0, 0, 0, 0; 57 nets rerouted | 0, 0, 0, 0; 102 nets rerouted |
+| placement, base layers, clock tree, ports | frozen | 0 changes each (`frozen`) | 0 changes each (`frozen`) |
+| XOR against A0 below M1 | no difference | identical on all 17 layers; M2-M5 and V1-V4 changed | identical on all 17 layers; M2-M7 and V1-V6 changed |
+| setup at SS, hold at FF | no negative slack | +9.4 ps, +10.3 ps | +19.7 ps, +15.3 ps |
+| slack into the lambda register at SS | 100 ps for the change | 399.7 ps in A0, 328.1 ps in A1 | |
+| equivalence | A1 netlist equal to the patched RTL and its netlist | both proved (`make a1-equivalence`) | equal to the patched RTL (sign-off `equiv`); the proof against its synthesized netlist was running when these figures were written |
 | verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
 ## State
 
-Both levels give `SIGNOFF PASS` from the sign-off command (`lane_full_3`,
-`top_full_5`). Closed besides: the specification, the reference model and its
-cases, the RTL of both levels (frozen), the testbench (ten runs, coverage
-99.5% of lines and 98.6% of branches, mutants 97% and 95% caught at the top),
-the constraints of both modes, the flow from synthesis to GDS at both levels,
-and the own checks that pass: floorplan and scan targets, SLVT share, lane
-spares, four-state reset, scan shift and clock trees.
+Both revisions give `SIGNOFF PASS` at both levels (`lane_s3`, `top_s4`,
+`lane_a1_s2`, `top_a1_s2`), and every own check passes on the final layouts:
+floorplan and scan targets, spares, SLVT share, the four-state reset check and
+the scan shift simulation of both levels, flat timing with the lane budgets,
+and the clock trees. The XOR of A1 against A0 shows no difference below M1 at
+either level. Those runs were made stage by stage during the session; one
+`make signoff` from a clean checkout was not run, and the release runs
+(`signoff run --release`) had not ended when these figures were written, so
+release 1.0 is not declared here.
 
-The design is not yet signed off as a whole, because two of the project's own
-checks fail. They are listed in [signoff/pending](signoff/pending):
+The closing work, with a record in [runs/](runs/) for each decision:
 
-- The top's spares are 2.89% of its final cell area, because the clock tree
-  and repairs added cells after the spares were sized at 3.5% of the placed
-  area.
-- Flat timing across the hierarchy meets every path on the final layouts
-  (setup +1.7 ps at SS, hold +12.6 ps at FF, with `top_full_4`, whose layout
-  is the one that `top_full_5` signed, [runs/flat_timing.rst](runs/flat_timing.rst)),
-  but the top uses more than 60% of the period on 154 lane pins, so the
-  lane's 60% port budgets are refuted and are to be set again.
+- The top's scan data ports carry a setup false path in the functional mode
+  at both levels, proved by the functional-mode equivalence, and the delay
+  buffers that offset the east lanes' clocks are gone
+  ([runs/scan_ports.rst](runs/scan_ports.rst)).
+- The lane's port budgets are set per interface (inputs 72% and 75%, outputs
+  80%, reset 60% of the period outside the lane), and flat timing holds every
+  lane pin to them ([runs/lane_budgets.rst](runs/lane_budgets.rst)). The
+  lane copies are clocked at 372, 381, 400 and 397 ps at SS, a spread that
+  the tree left, with no deliberate offset.
+- The top's spares are sized from the expected final area.
+- Both surviving mutants now fail lane assertions in the bench, but the
+  sign-off command's mutant run reads the RTL without assertions, so they
+  still survive there ([tb/README.rst](tb/README.rst)); both mutant bars pass
+  (97% and 95% at the top).
+- The top's grid gained M5 straps over the memories, one M7 pair at the east
+  edge, and lane M6 straps centred on the lanes' pin middle
+  ([runs/top_grid.rst](runs/top_grid.rst)).
+- Revision A1 is built from the A0 databases by `make a1`: spares rewired in
+  each lane (a 2:1 select in front of the lambda register) and at the top
+  (the sticky flag), no cell added, removed, moved or resized, and each A1
+  netlist proved equal to the patched RTL and to its synthesized netlist.
 
-Revision A1 is not built. Two surviving mutants change only power (a read
-enable and a clock-gate enable held on) and have no port-visible effect, so
-no test catches them; they are listed in [tb/README.rst](tb/README.rst).
+Open, in [signoff/pending](signoff/pending) or below:
+
+- At eight multipliers the 16x16 CU takes 692 cycles (`make bench-8`), over
+  the 640 of the plan; the design runs at four, where the locked goal's
+  scaled figure is 598 ([runs/eight_multipliers.rst](runs/eight_multipliers.rst)).
+- Margins are thin: the lane meets setup by 9.8 ps at SS, and the top's
+  share of the lane outputs reached 76.8% of the 80% given.
 
 ## Using the repository
 
@@ -85,7 +114,7 @@ the step that each runs in [tools/README.rst](tools/README.rst), OpenROAD,
 Python 3 with pytest, and the installed sign-off command `signoff`, which is
 the project's sign-off. Only a `SIGNOFF PASS` from that command counts as
 signed off. The limits are in `signoff/*.limits.toml` and the configurations
-in `signoff/sbt_lane.toml` and `signoff/sbt_rdo.toml`.
+in `signoff/sbt_lane.toml`, `signoff/sbt_rdo.toml` and the A1 configurations `signoff/sbt_lane_a1.toml` and `signoff/sbt_rdo_a1.toml`.
 
 The test command, which CI runs on every landing, is
 
@@ -99,17 +128,23 @@ equivalence proof of that netlist, `signoff run --early` on both levels, and
 the floorplan, scan, spare and SLVT checks. It ends with a line
 `ci: N passed, M failed`.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs the
-sign-off command on the lane and then on the top, and runs the own checks on
+`make signoff` rebuilds both levels from the checkout to GDS, builds
+revision A1 (`make a1`) and proves it, runs the sign-off command on the lane
+and the top of both revisions, the XOR of A1 against A0, and the own checks on
 the final layouts (floorplan and scan targets, spares, SLVT share, four-state
 reset and scan shift on the final netlists, flat timing across the hierarchy
-and the clock trees). `make handoff` collects the GDS, LEF, Liberty, netlist,
-SPEF and SDC of each level in `build/handoff`. The stages are `make synth`,
-`floorplan`, `grid`, `gplace`, `place`, `cts`, `route` and `final` (both
-levels, or one with a prefix such as `make sbt_lane-route`), and each reruns
-only when the content of its inputs changes. `python3 tb/run_bench.py` runs
-the testbench outside sign-off. Build results go to `build/`, which should be
-a link to a folder outside the checkout.
+and the clock trees). `make a1` applies the patches of `eco/` to a copy of the
+tree and runs the metal-only change scripts on the routed A0 databases
+([eco/README.rst](eco/README.rst)). `make handoff` collects the GDS, LEF,
+Liberty of each corner, netlist, SPEF and SDC of each mode for both revisions
+of both levels in `build/handoff`, and [doc/integration.rst](doc/integration.rst)
+is the integration note. `make bench-8` runs the workload at eight
+multipliers. The stages are `make synth`, `floorplan`, `grid`, `gplace`,
+`place`, `cts`, `route` and `final` (both levels, or one with a prefix such as
+`make sbt_lane-route`), and each reruns only when the content of its inputs
+changes. `python3 tb/run_bench.py` runs the testbench outside sign-off. Build
+results go to `build/`, which should be a link to a folder outside the
+checkout.
 
 ## Documents
 
