@@ -213,9 +213,8 @@ file                       content
 Each timing view is written from the final layout and its extraction in a
 session of its own, with one corner's cell libraries loaded, and from the
 functional constraints without their driving cells, which would otherwise be
-counted into every arc. The top's typical and fast views are written with the
-lane's slow view loaded, so the arcs of the top's scan ports, which run into
-the lanes, have the lanes' slow delays in them.
+counted into every arc. Each of the top's views is written with the lane's
+view of the same corner.
 
 The kit's SRAM models (fakeram_256x128, fakeram7_64x256, fakeregfile_128x64
 and fakeregfile_64x64) have one Liberty view, at TT, 0.7 V and 25 C, that
@@ -270,12 +269,14 @@ record is loaded, so it stays fixed while the record waits for ``res_ready``.
 The interface specification, in its section Revision A1, specifies the
 flag at the ports.
 
-Both revisions carry spares of at least 3% of the cell area at each level:
+Revision A0 carries spares of at least 3% of the cell area at each level
+(3.55% in the lane and 3.41% at the top on the final layouts):
 inverters, buffers, NAND2, NOR2, AO22, XOR2 and scan flip-flops, the
 flip-flops on clock leaves and chains. Every standard-cell site of a lane lies
 within 15 um of a spare of each type. Extra spares cluster near the lambda
 register in each lane and near ``decide`` at the top, and spare buffers and
 inverters stand every 100 um along the spine. The spare flip-flops are on the
-chains already, so the chains are the same in both revisions. The spares left
-after A1 come from the spare check of the A1 layouts, and the base-layer
-comparison from the XOR of the A1 GDS against A0's.
+chains already, so the chains are the same in both revisions. A1 uses 20
+spares in each lane and 18 at the top. The spare check was not run on the A1
+layouts. The XOR of each A1 GDS against A0's finds no difference on any layer
+below M1.
