@@ -257,7 +257,7 @@ closing layouts.
      - Budgets per interface: inputs 72% (75% for select), outputs 80%,
        reset 60%.
      - flat timing with every pin held to its interface's share
-     - see README
+     - passes
    * - K3
      - The read enable of ``u_lvl`` held high, or the emit clock gate held
        open, changes no output, so the mutants survive every bench run.

@@ -68,21 +68,19 @@ shares outside the lane are set per interface in ``sbt_lane_func.sdc``, from
 flat timing of both levels, because the broadcast, candidate and level stream
 ports have their top ends at the far end of the spine.
 
-============  ===============================================  =========  ========
-interface     ports                                            outside    budget
-============  ===============================================  =========  ========
-broadcast     ``bc_valid``, ``bc_kind``, ``bc_data`` in,       72%        639.9 ps
-              ``bc_free`` out
-candidate     ``cand_valid``, ``cand_data`` in,                72%        639.9 ps
-              ``cand_ready`` out
-level stream  ``out_valid``, ``out_data``, ``out_last`` out,   72%        639.9 ps
-              ``out_ready`` in
-cost          ``cost_valid``, ``cost_data``, ``cost_sat`` out  68%        604.4 ps
-select        ``sel_valid``, ``sel_data`` in                   68%        604.4 ps
-reset         ``rst_n`` in                                     60%        533.3 ps
-scan enable   ``scan_en`` in                                   held at 0
-scan data     ``scan_in`` in, ``scan_out`` out                 hold only
-============  ===============================================  =========  ========
+======================  ================================================  ==========  ========
+interface               ports                                             outside     budget
+======================  ================================================  ==========  ========
+broadcast in            ``bc_valid``, ``bc_kind``, ``bc_data``            72%         639.9 ps
+candidate in            ``cand_valid``, ``cand_data``                     72%         639.9 ps
+level stream in         ``out_ready``                                     72%         639.9 ps
+select in               ``sel_valid``, ``sel_data``                       75%         666.6 ps
+every functional out    ``bc_free``, ``cand_ready``, ``cost_*``,          80%         711.0 ps
+                        ``out_valid``, ``out_data``, ``out_last``
+reset                   ``rst_n`` in                                      60%         533.3 ps
+scan enable             ``scan_en`` in                                    held at 0
+scan data               ``scan_in`` in, ``scan_out`` out                  hold only
+======================  ================================================  ==========  ========
 
 The percentages are of the 888.8 ps period. Every lane output drives 10 fF,
 and every lane input is driven by a BUFx2_ASAP7_75t_R. In ``shift`` every lane port
