@@ -45,3 +45,7 @@ top_grid,sbt_rdo,signoff,,,,,,,,,trial with M5 straps over the memories: ir 1.12
 a1,sbt_lane,signoff,32084,4517.9,59.2,9.4,0.0,10.3,0,0,lane_a1_s2 with --record; SIGNOFF PASS; 0 cells added removed or moved; lambda_q slack 399.7 ps before and 328.1 ps after
 top_grid,sbt_rdo,signoff,,,,,,,,,top_s3; ir 1.11% VDD at u_lane0 after the grid changes; lane M6 offset fixed for the former lane height
 top_grid,sbt_rdo,6_final,,,84.6,21.8,0.0,15.7,0,0,run_g; lane M6 straps centred on the lane pins; flat setup +22.7 ps hold +13.3 ps, every lane pin within its share
+release,sbt_lane,signoff,,4517.9,59.2,9.8,0.0,10.2,0,0,lane_rel; signoff run --release; SIGNOFF PASS
+release,sbt_lane_a1,signoff,,4517.9,59.2,9.4,0.0,10.3,0,0,lane_a1_rel; signoff run --release; SIGNOFF PASS
+release,sbt_rdo,signoff,,3343.2,84.7,27.8,0.0,15.3,0,0,top_rel; signoff run --release; SIGNOFF PASS
+release,sbt_rdo_a1,signoff,,3343.2,84.7,19.7,0.0,15.3,0,0,top_a1_rel; signoff run --release; SIGNOFF PASS; own A1 equivalence proof inconclusive (budget)

@@ -49,7 +49,7 @@ The records are in [runs/](runs/).
 | 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled; **692 measured at 8** (`make bench-8`, open) | |
 | power on the workload | | 35.0 mW | 166.5 mW, lanes included |
 | flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +27.8 ps at SS, hold +13.0 ps at FF, every lane pin within its share; the most use of a share is 76.8% of the period at `u_lane0/cost_valid` against 80% | |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: `lane_rel`) | **SIGNOFF PASS** (`--release`: `top_rel`) |
 
 Revision A1, on the same layouts with spares rewired:
 
@@ -60,20 +60,21 @@ Revision A1, on the same layouts with spares rewired:
 | XOR against A0 below M1 | no difference | identical on all 17 layers; M2-M5 and V1-V4 changed | identical on all 17 layers; M2-M7 and V1-V6 changed |
 | setup at SS, hold at FF | no negative slack | +9.4 ps, +10.3 ps | +19.7 ps, +15.3 ps |
 | slack into the lambda register at SS | 100 ps for the change | 399.7 ps in A0, 328.1 ps in A1 | |
-| equivalence | A1 netlist equal to the patched RTL and its netlist | both proved (`make a1-equivalence`) | equal to the patched RTL (sign-off `equiv`); the proof against its synthesized netlist was running when these figures were written |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| equivalence | A1 netlist equal to the patched RTL and its netlist | both proved (`make a1-equivalence`) | equal to the patched RTL (sign-off `equiv`); the own proof ended inconclusive (budget), open |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: `lane_a1_rel`) | **SIGNOFF PASS** (`--release`: `top_a1_rel`) |
 
 ## State
 
-Both revisions give `SIGNOFF PASS` at both levels (`lane_s3`, `top_s4`,
-`lane_a1_s2`, `top_a1_s2`), and every own check passes on the final layouts:
-floorplan and scan targets, spares, SLVT share, the four-state reset check and
-the scan shift simulation of both levels, flat timing with the lane budgets,
-and the clock trees. The XOR of A1 against A0 shows no difference below M1 at
-either level. Those runs were made stage by stage during the session; one
-`make signoff` from a clean checkout was not run, and the release runs
-(`signoff run --release`) had not ended when these figures were written, so
-release 1.0 is not declared here.
+This is release 1.0 of Paysandu-SBT, revisions A0 and A1. Both revisions
+give `SIGNOFF PASS` at both levels, also under `signoff run --release`
+(`lane_rel`, `top_rel`, `lane_a1_rel`, `top_a1_rel`, on the layouts of commit
+0e5cbb9), and every own check passes on the final layouts: floorplan and scan
+targets, spares, SLVT share, the four-state reset check and the scan shift
+simulation of both levels, flat timing with the lane budgets, and the clock
+trees. The XOR of A1 against A0 shows no difference below M1 at either level,
+and `make handoff` builds the views of both revisions. The layouts were built
+and checked stage by stage in one build folder; one `make signoff` from a
+clean checkout was not run as a single command. The project's own equivalence proof of the top's A1 netlist against the patched sources ended inconclusive twice (its 1,200 s budget ran out on this layout, on two and on six threads), so only the sign-off command's own equivalence check covers the top's A1 netlist; the proof against the synthesized patched netlist was not run at the top. Both proofs pass at the lane.
 
 The closing work, with a record in [runs/](runs/) for each decision:
 
@@ -104,6 +105,7 @@ Open, in [signoff/pending](signoff/pending) or below:
 - At eight multipliers the 16x16 CU takes 692 cycles (`make bench-8`), over
   the 640 of the plan; the design runs at four, where the locked goal's
   scaled figure is 598 ([runs/eight_multipliers.rst](runs/eight_multipliers.rst)).
+- The top's own A1 equivalence proof is inconclusive (see above).
 - Margins are thin: the lane meets setup by 9.8 ps at SS, and the top's
   share of the lane outputs reached 76.8% of the 80% given.
 
