@@ -95,12 +95,29 @@ ci-scan-lane: sbt_lane-gplace
 
 # every level from a clean checkout to GDS, then the sign-off command at each
 # level and the own checks on the final layouts; every step runs, and the
-# last line counts what failed
+# last line counts what failed. The sign-off runs of the two levels of a
+# revision go side by side on CPU sets of their own, each at four threads.
 SIGNOFF_OUT = build/signoff
-SIGNOFF_STEPS = signoff-lane signoff-top signoff-lane-a1 signoff-top-a1 own-xor own-floorplan own-spares own-vt own-reset own-scan own-flat own-clocks
-.PHONY: signoff $(SIGNOFF_STEPS)
-signoff: final abstract a1 a1-equivalence
-	@passed=0; failed=0; \
+SIGNOFF_PAIRS = signoff-lane,signoff-top signoff-lane-a1,signoff-top-a1
+SIGNOFF_CPUS = 0-3 4-7
+SIGNOFF_STEPS = a1-equivalence own-xor own-floorplan own-spares own-vt own-reset own-scan own-flat own-clocks
+.PHONY: signoff signoff-lane signoff-top signoff-lane-a1 signoff-top-a1 $(SIGNOFF_STEPS)
+signoff: final abstract a1
+	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  steps=($${pair//,/ }); cpus=($(SIGNOFF_CPUS)); \
+	  for index in 0 1; do \
+	    step=$${steps[$$index]}; echo "== $$step on CPUs $${cpus[$$index]}"; \
+	    { $(MAKE) --no-print-directory $$step CPUS=$${cpus[$$index]} > $(SIGNOFF_OUT)/$$step.log 2>&1; \
+	      echo $$? > $(SIGNOFF_OUT)/$$step.rc; } & \
+	  done; \
+	  wait; \
+	  for step in $${steps[@]}; do \
+	    tail -4 $(SIGNOFF_OUT)/$$step.log; \
+	    if [ "$$(cat $(SIGNOFF_OUT)/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  done; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -110,13 +127,13 @@ signoff: final abstract a1 a1-equivalence
 	test $$failed -eq 0
 
 signoff-lane:
-	signoff run signoff/sbt_lane.toml --out $(SIGNOFF_OUT)/sbt_lane -j 4
+	$(PINNED) signoff run signoff/sbt_lane.toml --out $(SIGNOFF_OUT)/sbt_lane -j 4
 signoff-top:
-	signoff run signoff/sbt_rdo.toml --out $(SIGNOFF_OUT)/sbt_rdo -j 4
+	$(PINNED) signoff run signoff/sbt_rdo.toml --out $(SIGNOFF_OUT)/sbt_rdo -j 4
 signoff-lane-a1:
-	signoff run signoff/sbt_lane_a1.toml --out $(SIGNOFF_OUT)/sbt_lane_a1 -j 4
+	$(PINNED) signoff run signoff/sbt_lane_a1.toml --out $(SIGNOFF_OUT)/sbt_lane_a1 -j 4
 signoff-top-a1:
-	signoff run signoff/sbt_rdo_a1.toml --out $(SIGNOFF_OUT)/sbt_rdo_a1 -j 4
+	$(PINNED) signoff run signoff/sbt_rdo_a1.toml --out $(SIGNOFF_OUT)/sbt_rdo_a1 -j 4
 own-xor:
 	+$(A1_MAKE) LEVEL=sbt_lane xor xor-fault
 	+$(A1_MAKE) LEVEL=sbt_rdo xor
