@@ -2,7 +2,7 @@
 set -eo pipefail
 level=$1
 netlist=$2
-stages=$3
+stages=($3)
 work=$(realpath -m "$4")
 
 # eqcheck refuses links and inputs in its own folder, so it works in the real
@@ -20,7 +20,11 @@ done
 gatesyn ref --top "$level" "${libraries[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $SOURCES
 python3 flow/strip_ports.py "$netlist" "$work/in/net.v" "$level" scan_out
-cp -r "$stages" "$work/in/stages"
+hints=()
+for index in "${!stages[@]}"; do
+  cp -r "${stages[$index]}" "$work/in/stages$index"
+  hints+=("'in/stages$index'")
+done
 
 quoted=$(for lib in $LIB_FILES $MACRO_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 cat > "$work/job.yaml" <<JOB
@@ -35,7 +39,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: [$(IFS=,; echo "${hints[*]}")]
 threads: ${THREADS:-8}
 budget_wall_s: ${EQUIVALENCE_BUDGET:-1200}
 report_json: report.json
