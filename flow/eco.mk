@@ -94,19 +94,31 @@ $(B)/synth/1_synth.v: $(B)/synth/1_synth.stamp
 	  SYNTH_SDC='$(SDC_FILE)' SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) CELL_LEFS='$(SC_LEF)' DONT_USE='$(DONT_USE_CELLS)' \
 	  $(call logged,$(SYNTHESIZE),$(@D)/logs/1_synth.log)
 
-# The revision's netlist is proved equal to the patched sources and to their
-# synthesized netlist. A block stays a box in both, and the synthesized
-# netlist takes its declaration from the block's sources.
+# The revision's netlist is proved equal to the patched sources in two steps:
+# the synthesized patched sources against the sources, then the revision's
+# netlist against that synthesized netlist, in which a block stays a box that
+# takes its declaration from the block's sources. The revision keeps the
+# register names of the A0 synthesis, so the stages of both syntheses guide
+# the second proof. The direct proof of the revision's netlist against the
+# sources is a target of its own, since at the top it ends without an answer
+# on its budget.
 BLOCK_SOURCES = $(if $(BLOCKS),$(filter-out $(A1_TREE)/rtl/top/%,$(A1_SOURCES)))
+.PHONY: equivalence-direct
 equivalence: $(B)/6_final.odb $(B)/synth/1_synth.v
-	@echo "equivalence of $(LEVEL) A1 with the patched sources"
-	@$(call logged,PINNED='$(PINNED)' SOURCES='$(A1_SOURCES)' tools/equivalence.sh $(LEVEL) $(B)/6_final.v \
-	  $(B)/synth/stages $(B)/equivalence_rtl,$(B)/logs/equivalence_rtl.log)
-	@tail -3 $(B)/logs/equivalence_rtl.log
+	@echo "equivalence of $(LEVEL) A1 synthesis with the patched sources"
+	@$(call logged,PINNED='$(PINNED)' SOURCES='$(A1_SOURCES)' tools/equivalence.sh $(LEVEL) $(B)/synth/1_synth.v \
+	  $(B)/synth/stages $(B)/equivalence_synth_rtl,$(B)/logs/equivalence_synth_rtl.log)
+	@tail -3 $(B)/logs/equivalence_synth_rtl.log
 	@echo "equivalence of $(LEVEL) A1 with the synthesized patched sources"
 	@$(call logged,PINNED='$(PINNED)' SOURCES='$(B)/synth/1_synth.v $(BLOCK_SOURCES)' tools/equivalence.sh $(LEVEL) $(B)/6_final.v \
-	  $(B)/synth/stages $(B)/equivalence_synth,$(B)/logs/equivalence_synth.log)
+	  '$(B)/synth/stages $(A0)/stages' $(B)/equivalence_synth,$(B)/logs/equivalence_synth.log)
 	@tail -3 $(B)/logs/equivalence_synth.log
+
+equivalence-direct: $(B)/6_final.odb $(B)/synth/1_synth.v
+	@echo "equivalence of $(LEVEL) A1 with the patched sources"
+	@$(call logged,PINNED='$(PINNED)' SOURCES='$(A1_SOURCES)' tools/equivalence.sh $(LEVEL) $(B)/6_final.v \
+	  '$(B)/synth/stages $(A0)/stages' $(B)/equivalence_rtl,$(B)/logs/equivalence_rtl.log)
+	@tail -3 $(B)/logs/equivalence_rtl.log
 
 # every layer below M1 as in A0
 xor: $(B)/6_final.odb
