@@ -108,8 +108,8 @@ signoff: final abstract a1
 	  steps=($${pair//,/ }); cpus=($(SIGNOFF_CPUS)); \
 	  for index in 0 1; do \
 	    step=$${steps[$$index]}; echo "== $$step on CPUs $${cpus[$$index]}"; \
-	    { $(MAKE) --no-print-directory $$step CPUS=$${cpus[$$index]} > $(SIGNOFF_OUT)/$$step.log 2>&1; \
-	      echo $$? > $(SIGNOFF_OUT)/$$step.rc; } & \
+	    { $(MAKE) --no-print-directory $$step CPUS=$${cpus[$$index]} > $(SIGNOFF_OUT)/$$step.log 2>&1 \
+	      && status=0 || status=$$?; echo $$status > $(SIGNOFF_OUT)/$$step.rc; } & \
 	  done; \
 	  wait; \
 	  for step in $${steps[@]}; do \
