@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/a1.mk
 
 LEVELS = sbt_lane sbt_rdo
+comma := ,
 STAGES = synth floorplan grid gplace place cts route final equivalence
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
 
@@ -95,33 +96,43 @@ ci-scan-lane: sbt_lane-gplace
 
 # every level from a clean checkout to GDS, then the sign-off command at each
 # level and the own checks on the final layouts; every step runs, and the
-# last line counts what failed. The sign-off runs of the two levels of a
-# revision go side by side on CPU sets of their own, each at four threads.
+# last line counts what failed. A top's run takes its lanes' power and verdict
+# from the lane's own run, so the lanes of both revisions sign off first, side
+# by side, while the checks that need no sign-off output run on other CPUs;
+# then the tops of both revisions, and last the checks that read the sign-off
+# runs' extraction.
 SIGNOFF_OUT = build/signoff
-SIGNOFF_PAIRS = signoff-lane,signoff-top signoff-lane-a1,signoff-top-a1
 SIGNOFF_CPUS = 0-3 4-7
-SIGNOFF_STEPS = a1-equivalence own-xor own-floorplan own-spares own-vt own-reset own-scan own-flat own-clocks
-.PHONY: signoff signoff-lane signoff-top signoff-lane-a1 signoff-top-a1 $(SIGNOFF_STEPS)
+CHECK_CPUS = 8-11
+SIGNOFF_PHASES = signoff-lane,signoff-lane-a1 signoff-top,signoff-top-a1
+SIGNOFF_BESIDE = a1-equivalence own-xor own-floorplan own-spares own-vt own-reset own-scan
+SIGNOFF_AFTER = own-flat own-clocks
+.PHONY: signoff signoff-lane signoff-top signoff-lane-a1 signoff-top-a1 $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 signoff: final abstract a1
-	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  steps=($${pair//,/ }); cpus=($(SIGNOFF_CPUS)); \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.rc; \
+	step() { \
+	  $(MAKE) --no-print-directory $$1 CPUS=$$2 > $(SIGNOFF_OUT)/$$1.log 2>&1 && status=0 || status=$$?; \
+	  echo $$status > $(SIGNOFF_OUT)/$$1.rc; \
+	}; \
+	first=yes; \
+	for phase in $(SIGNOFF_PHASES); do \
+	  steps=($${phase//,/ }); cpus=($(SIGNOFF_CPUS)); \
 	  for index in 0 1; do \
-	    step=$${steps[$$index]}; echo "== $$step on CPUs $${cpus[$$index]}"; \
-	    { $(MAKE) --no-print-directory $$step CPUS=$${cpus[$$index]} > $(SIGNOFF_OUT)/$$step.log 2>&1 \
-	      && status=0 || status=$$?; echo $$status > $(SIGNOFF_OUT)/$$step.rc; } & \
+	    echo "== $${steps[$$index]} on CPUs $${cpus[$$index]}"; \
+	    step $${steps[$$index]} $${cpus[$$index]} & \
 	  done; \
+	  if [ $$first = yes ]; then \
+	    first=no; \
+	    { for check in $(SIGNOFF_BESIDE); do step $$check $(CHECK_CPUS); done; } & \
+	  fi; \
 	  wait; \
-	  for step in $${steps[@]}; do \
-	    tail -4 $(SIGNOFF_OUT)/$$step.log; \
-	    if [ "$$(cat $(SIGNOFF_OUT)/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
-	  done; \
 	done; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	for check in $(SIGNOFF_AFTER); do step $$check $(CHECK_CPUS); done; \
+	passed=0; failed=0; \
+	for name in $(subst $(comma), ,$(SIGNOFF_PHASES)) $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER); do \
+	  echo "== $$name"; tail -n 4 $(SIGNOFF_OUT)/$$name.log; \
+	  if [ "$$(cat $(SIGNOFF_OUT)/$$name.rc 2> /dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED $$name"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
