@@ -1,0 +1,68 @@
+Whole sign-off from a clean checkout
+====================================
+
+The design is signed off when one ``make signoff`` from a clean checkout,
+with an empty build folder, rebuilds every level of both revisions to GDS and
+gives ``SIGNOFF PASS`` at each, and every own check passes. Before this record
+the stages and checks had been run one at a time in one build folder. Each
+run below started from a fresh clone of the commit named, with ``build``
+linked to a new empty folder outside the checkout.
+
+First run, commit afe4526
+-------------------------
+
+The layouts of both revisions were rebuilt in 27 minutes, and their DEF and
+figures matched those of the working build (top DEF byte for byte; lane 32,084
+cells, 4,517.9 um2; top 26,068 cells, 3,343.2 um2). The sign-off runs of the
+lane and the top of A0 went side by side on CPUs 0-3 and 4-7. The lane passed
+and the top failed two checks::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail sbt_lane: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  record       18 of 19 items passed, 0 s
+          fail power_mw: 26.345, recorded as 166.46 (within 3.33)
+  SIGNOFF FAIL sbt_rdo (not signed off): 28 passed; failed: levels, record
+
+Every other check of the top passed with the recorded figures (setup
++27.8 ps, hold +15.3 ps). A top takes each lane's verdict and workload power
+from the lane's own run, which had not ended when the top's run looked for it,
+so the top counted its own cells alone (26.3 mW against 166.5 mW) and found
+no verdict for the lane's GDS. The run was stopped during the A1 pair, which
+would have failed the same way.
+
+The fix is in the order of ``make signoff``: the lanes of A0 and A1 sign off
+side by side first, with the own checks that need no sign-off output (A1
+equivalence, XOR, floorplan, spares, SLVT share, reset and scan) on CPUs 8-11
+beside them, then the tops of A0 and A1 side by side, and last flat timing and
+the clock trees, which read the sign-off runs' extraction.
+
+Second run, commit df1f17e
+--------------------------
+
+The layouts matched again. The lanes of A0 and A1 signed off side by side,
+with the own checks on CPUs 8-11. Every own check passed (A1 equivalence, XOR,
+floorplan, spares, SLVT share, reset and scan), but the A1 lane's run failed
+on its RTL checks::
+
+  ERROR design       4 of 5 items passed, 0 s
+          error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory')); see .../design.traceback
+  SIGNOFF FAIL sbt_lane_a1 (not signed off): 22 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, record
+
+The traceback names ``build/a1/tree/rtl/common/sbt_pkg.sv``. The A1
+equivalence step beside it asks make for ``a1``, which extracted the patched
+tree again: it removed the tree and wrote it anew while the sign-off run read
+the A1 sources from it. Its layout checks passed with the recorded figures
+(setup +9.4 ps, hold +10.3 ps). The run was stopped before the tops.
+
+The patched tree is now made in a folder beside the old one and replaces it
+only when its content differs, so a second request for it within one run
+leaves the tree that the sign-off runs read in place.
+
+Third run, commit 9664fad
+-------------------------
+
+The layouts matched again. Both lanes gave ``SIGNOFF PASS``, and every own
+check beside them passed::
+
+  SIGNOFF PASS sbt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sbt_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
