@@ -66,3 +66,38 @@ check beside them passed::
 
   SIGNOFF PASS sbt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS sbt_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The tops of A0 and A1 then signed off side by side, and flat timing and the
+clock trees passed on the sign-off runs' extraction. The run took about two
+and a half hours on CPUs 0-11 and ended::
+
+  SIGNOFF PASS sbt_rdo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sbt_rdo_a1: 31 passed; not applicable: antenna, rebuilt, faults
+  PASS flat_timing: 0 of 28 items failed
+  PASS clock_report: 0 of 8 items failed
+  signoff: 13 passed, 0 failed
+
+===================  ============  ==========  ============  ==========
+figure               lane A0       lane A1     top A0        top A1
+===================  ============  ==========  ============  ==========
+setup at SS          +9.8 ps       +9.4 ps     +27.8 ps      +19.7 ps
+hold at FF           +10.2 ps      +10.3 ps    +15.3 ps      +15.3 ps
+static IR drop       0.44%         0.44%       0.78%         0.78%
+workload power       35.0 mW       35.0 mW     166.5 mW      166.1 mW
+die area             14,911 um2    14,911 um2  79,801 um2    79,801 um2
+DRC markers judged   0             0           0             0
+===================  ============  ==========  ============  ==========
+
+These equal the figures in ``runs/signoff.csv``, so the sign-off command's
+record check passed at each level without a new record. Flat timing gave
+setup +27.8 ps at SS and hold +13.0 ps at FF, with every lane pin within its
+share (least budget slack 28.0 ps at ``u_lane0/cost_valid``, held to 80%). The
+A1 equivalence passed in both steps at both levels, and the XOR found all 17
+layers below M1 identical at both levels.
+
+Not run
+-------
+
+The third run was not repeated under ``signoff run --release``; the release
+runs of the previous layouts are ``lane_rel``, ``top_rel``, ``lane_a1_rel``
+and ``top_a1_rel``, on layouts with the same figures.

@@ -49,3 +49,9 @@ release,sbt_lane,signoff,,4517.9,59.2,9.8,0.0,10.2,0,0,lane_rel; signoff run --r
 release,sbt_lane_a1,signoff,,4517.9,59.2,9.4,0.0,10.3,0,0,lane_a1_rel; signoff run --release; SIGNOFF PASS
 release,sbt_rdo,signoff,,3343.2,84.7,27.8,0.0,15.3,0,0,top_rel; signoff run --release; SIGNOFF PASS
 release,sbt_rdo_a1,signoff,,3343.2,84.7,19.7,0.0,15.3,0,0,top_a1_rel; signoff run --release; SIGNOFF PASS; own A1 equivalence proof inconclusive (budget)
+release_run,sbt_rdo,signoff,26068,3343.2,84.7,27.8,0.0,,0,,make signoff at afe4526 from a clean checkout; lanes and tops side by side; sbt_lane PASS; sbt_rdo FAIL on levels and record (lane run not ended; power 26.3 mW); stopped
+release_run,sbt_lane_a1,signoff,32084,4517.9,59.2,9.4,0.0,10.3,0,,make signoff at df1f17e; FAIL on RTL checks (patched tree rebuilt under the run by the A1 equivalence step beside it); own checks passed; stopped
+release_run,sbt_lane,signoff,32084,4517.9,59.2,9.8,0.0,10.2,0,0,make signoff at 9664fad from a clean checkout; SIGNOFF PASS
+release_run,sbt_lane_a1,signoff,32084,4517.9,59.2,9.4,0.0,10.3,0,0,make signoff at 9664fad; SIGNOFF PASS
+release_run,sbt_rdo,signoff,26068,3343.2,84.7,27.8,0.0,15.3,0,0,make signoff at 9664fad; SIGNOFF PASS; ir 0.78%; 166.5 mW
+release_run,sbt_rdo_a1,signoff,26068,3343.2,84.7,19.7,0.0,15.3,0,0,make signoff at 9664fad; SIGNOFF PASS

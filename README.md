@@ -22,11 +22,15 @@ top with its four lanes.
 
 Revision A0 is the RTL frozen at commit 2307e40, with lane assertions added
 after freeze (review finding K3), and revision A1 adds the two metal-only
-changes of `eco/`. The layouts and figures below come from the flow at
-commit 0e5cbb9 (`make final`, `make a1`) and from the sign-off runs named in
-each column, whose figures are in [runs/signoff.csv](runs/signoff.csv):
-`lane_s3` and `lane_a1_s2` for the lane, `top_s4` and `top_a1_s2` for the top.
-The records are in [runs/](runs/).
+changes of `eco/`. The figures below come from one `make signoff` from a
+clean checkout of commit 9664fad with an empty build folder, which rebuilt
+both levels of both revisions to GDS and ran the sign-off command and every own
+check (`release_run` in [runs/runs.csv](runs/runs.csv),
+[runs/release_run.rst](runs/release_run.rst)). Its layouts have the cell
+counts and figures of the layouts of commit 0e5cbb9, and its sign-off figures
+equal those of the runs named in each column, which are recorded in
+[runs/signoff.csv](runs/signoff.csv): `lane_s3` and `lane_a1_s2` for the lane,
+`top_s4` and `top_a1_s2` for the top. The records are in [runs/](runs/).
 
 | target | required | lane A0 (`lane_s3`) | top A0 (`top_s4`) |
 |---|---|---|---|
@@ -60,21 +64,24 @@ Revision A1, on the same layouts with spares rewired:
 | XOR against A0 below M1 | no difference | identical on all 17 layers; M2-M5 and V1-V4 changed | identical on all 17 layers; M2-M7 and V1-V6 changed |
 | setup at SS, hold at FF | no negative slack | +9.4 ps, +10.3 ps | +19.7 ps, +15.3 ps |
 | slack into the lambda register at SS | 100 ps for the change | 399.7 ps in A0, 328.1 ps in A1 | |
-| equivalence | A1 netlist equal to the patched RTL and its netlist | both proved (`make a1-equivalence`) | equal to the patched RTL (sign-off `equiv`); the own proof ended inconclusive (budget), open |
+| equivalence | A1 netlist equal to the patched RTL | proved in two steps, through the synthesized patched RTL (`make a1-equivalence`), and by sign-off `equiv` | the same |
 | verdict | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: `lane_a1_rel`) | **SIGNOFF PASS** (`--release`: `top_a1_rel`) |
 
 ## State
 
-This is release 1.0 of Paysandu-SBT, revisions A0 and A1. Both revisions
-give `SIGNOFF PASS` at both levels, also under `signoff run --release`
-(`lane_rel`, `top_rel`, `lane_a1_rel`, `top_a1_rel`, on the layouts of commit
-0e5cbb9), and every own check passes on the final layouts: floorplan and scan
-targets, spares, SLVT share, the four-state reset check and the scan shift
-simulation of both levels, flat timing with the lane budgets, and the clock
-trees. The XOR of A1 against A0 shows no difference below M1 at either level,
-and `make handoff` builds the views of both revisions. The layouts were built
-and checked stage by stage in one build folder; one `make signoff` from a
-clean checkout was not run as a single command. The project's own equivalence proof of the top's A1 netlist against the patched sources ended inconclusive twice (its 1,200 s budget ran out on this layout, on two and on six threads), so only the sign-off command's own equivalence check covers the top's A1 netlist; the proof against the synthesized patched netlist was not run at the top. Both proofs pass at the lane.
+This is release 1.0 of Paysandu-SBT, revisions A0 and A1, signed off. One
+`make signoff` from a clean checkout of commit 9664fad gave `SIGNOFF PASS` at
+both levels of both revisions, and every own check passed: the A1
+equivalence, the XOR of A1 against A0 (no difference below M1), floorplan and
+scan targets, spares, SLVT share, the four-state reset check and the scan
+shift simulation of both levels, flat timing with the lane budgets, and the
+clock trees (`signoff: 13 passed, 0 failed`; two earlier whole runs failed
+on the order of the runs, as the record says). Both revisions also give `SIGNOFF PASS` under
+`signoff run --release` (`lane_rel`, `top_rel`, `lane_a1_rel`,
+`top_a1_rel`), and `make handoff` builds the views of both revisions.
+[signoff/pending](signoff/pending) holds one row of the project's own, the
+workload at eight multipliers, which the design as built does not use (see
+below).
 
 The closing work, with a record in [runs/](runs/) for each decision:
 
@@ -98,14 +105,16 @@ The closing work, with a record in [runs/](runs/) for each decision:
 - Revision A1 is built from the A0 databases by `make a1`: spares rewired in
   each lane (a 2:1 select in front of the lambda register) and at the top
   (the sticky flag), no cell added, removed, moved or resized, and each A1
-  netlist proved equal to the patched RTL and to its synthesized netlist.
+  netlist proved equal to the patched RTL in two steps: the synthesized
+  patched RTL against the RTL, then the A1 netlist against that netlist. The
+  direct proof of the top's A1 netlist against the RTL gave no answer within
+  its budget ([runs/a1_equivalence.rst](runs/a1_equivalence.rst)).
 
 Open, in [signoff/pending](signoff/pending) or below:
 
 - At eight multipliers the 16x16 CU takes 692 cycles (`make bench-8`), over
   the 640 of the plan; the design runs at four, where the locked goal's
   scaled figure is 598 ([runs/eight_multipliers.rst](runs/eight_multipliers.rst)).
-- The top's own A1 equivalence proof is inconclusive (see above).
 - Margins are thin: the lane meets setup by 9.8 ps at SS, and the top's
   share of the lane outputs reached 76.8% of the 80% given.
 
@@ -130,12 +139,13 @@ equivalence proof of that netlist, `signoff run --early` on both levels, and
 the floorplan, scan, spare and SLVT checks. It ends with a line
 `ci: N passed, M failed`.
 
-`make signoff` rebuilds both levels from the checkout to GDS, builds
-revision A1 (`make a1`) and proves it, runs the sign-off command on the lane
-and the top of both revisions, the XOR of A1 against A0, and the own checks on
-the final layouts (floorplan and scan targets, spares, SLVT share, four-state
-reset and scan shift on the final netlists, flat timing across the hierarchy
-and the clock trees). `make a1` applies the patches of `eco/` to a copy of the
+`make signoff` rebuilds both levels from the checkout to GDS, builds revision
+A1 (`make a1`), runs the sign-off command on the lane and the top of each
+revision, the lanes of both revisions first and then the tops, two at a time
+on CPUs 0-3 and 4-7, proves A1 equal to the patched RTL, and runs the XOR of
+A1 against A0 and the own checks on the final layouts (floorplan and scan
+targets, spares, SLVT share, four-state reset and scan shift on the final
+netlists, flat timing across the hierarchy and the clock trees). `make a1` applies the patches of `eco/` to a copy of the
 tree and runs the metal-only change scripts on the routed A0 databases
 ([eco/README.rst](eco/README.rst)). `make handoff` collects the GDS, LEF,
 Liberty of each corner, netlist, SPEF and SDC of each mode for both revisions
