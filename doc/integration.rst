@@ -46,6 +46,33 @@ arrival is nearest the mean of the level. A chip-level timer that reads the
 files needs those procedures, or the reference replaced by the clock at that
 register.
 
+Outline and pins
+----------------
+
+The outline of ``sbt_rdo`` is 399.60 x 186.30 um in both revisions, with its
+origin at the lower left corner. Release 1.0 was 424.66 x 187.92 um, with the
+same pin order. Pins are 0.3 um long, reach into the die from its edge, and
+alternate between M4 and M6 along the west and east edges, in bit order from
+south to north. The table gives the centres of the first and last pin of
+each group.
+
+==========================================  =====  =========  =========
+ports                                       edge   first      last
+==========================================  =====  =========  =========
+``rst_n``, ``scan_en``                      west   y 3.324    y 3.920
+``scan_in[0]`` to ``[35]``                  west   y 5.484    y 26.512
+``cu_data[0]`` to ``[255]``                 west   y 28.092   y 181.200
+``cu_last``, ``cu_ready``, ``cu_valid``     west   y 181.788  y 182.988
+``scan_out[0]`` to ``[35]``                 east   y 3.372    y 30.160
+``res_data[0]`` to ``[63]``                 east   y 31.932   y 80.144
+``res_ready``, ``res_valid``                east   y 80.892   y 81.680
+``lvl_data[0]`` to ``[127]``                east   y 83.436   y 180.624
+``lvl_last``, ``lvl_ready``, ``lvl_valid``  east   y 181.404  y 182.940
+``clk``                                     south  x 199.788
+==========================================  =====  =========  =========
+
+The LEF of the hand-off views (``make handoff``) holds every pin's shape.
+
 Scan ports in the functional mode
 ---------------------------------
 

@@ -463,9 +463,58 @@ and macros, over the core. The macros of a lane take 3,908 um2 (two 33.25 x
 46.8 um, two 8.36 x 33.6 um and one 8.36 x 28 um). The first outline, from
 about 3,900 um2 of cells, was 83.5 x 167 um. The synthesized lane of the frozen
 RTL gives a die of 86.40 x 172.26 um (14,883 um2), 56.8% utilized at
-placement. Four such lanes with channels of 5.18 um, the two CU-buffer columns,
-the output column and the spine give the top's die of 422.93 x 188.46 um
-(79,705 um2).
+placement.
+
+The top's outline is derived from its contents around four such lanes of
+86.83 x 171.72 um. The lanes take 349.92 um of the width and 171.72 um of the
+height, so the top's own area is the two columns, the spine and the channels.
+Each part is sized as follows, with the cell areas of the placed top of
+release 1.0 (1,046 um2 in the west column, 1,360 um2 in the spine and 420 um2
+in the east column).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+     - size
+     - set by
+   * - channel
+     - nothing: lane pins are on the south edge only, and the lanes' M5
+       supply pins join the top's M6 straps over the lanes
+     - 0.864 um, a halo of 0.432 um on each lane
+     - the halo that keeps rows and taps out of the channel
+   * - west column
+     - ``u_cub0`` and ``u_cub1`` (16.72 x 84 um, 267 signal pins each on
+       the west edge), ``cu_in`` and the read side of ``dispatch``, and 297
+       west ports
+     - 1.08 um margin, 10 um pin strip, 16.72 um memory, 2.16 um gap, 29.81 um
+       in all
+     - routing of the pin strip: with 8 um, 1,454 nets had to leave the strip
+       beside ``u_cub1`` across 1,326 tracks, and global routing failed
+   * - east column
+     - ``u_ofifo0`` and ``u_ofifo1`` (8.36 x 33.6 um, stacked on the spine),
+       the output stage, and 233 east ports
+     - 2.16 um gap, 8.36 um memory, 8 um strip, 1.08 um margin, 19.87 um in
+       all
+     - the memory width and a strip for the port registers and the hold
+       buffers of the memory pins; the column's rows stay below 20% full
+   * - spine
+     - ``decide``, the broadcast side of ``dispatch``, and the buses that run
+       along it: the 259-wire broadcast to every lane and the 131-wire output
+       stream of each lane to the east column
+     - 12.42 um from the core edge to the lanes' foot, 13.5 um from the die
+       edge
+     - horizontal routing: under ``u_lane3`` about 650 wires cross on M2, M4
+       and M6, and what does not fit climbs to M6 over the lanes
+
+The die is then 399.60 x 186.30 um (74,445 um2), of which the top's own area
+is 14,802 um2, about 46% of it taken by its cells and memories. The lanes set
+most of the outline, and of the top's own parts the west pin strip and the
+spine's routing set the rest. Of the other floorplans tried, one with an 8 um
+west strip and an 11 um spine did not route, and one with a 14 um spine, a 6 um
+east strip and narrower gaps (74,362 um2) routed with less congestion but with
+less setup slack, so the 12 um spine was kept.
 
 Layers and power
 ----------------

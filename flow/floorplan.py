@@ -262,19 +262,18 @@ def top_plan(ports, instances, sizes, report):
     fifo_w, fifo_h = sizes["fakeregfile_128x64"]
     west = number("WEST_STRIP")
     east = number("EAST_STRIP")
-    decide = number("DECIDE_STRIP")
     spine = number("SPINE_HEIGHT")
     lane_channel = number("LANE_CHANNEL")
     gap = number("COLUMN_GAP")
 
-    # west column, lanes in a row, decide and the east column
+    # west column, lanes in a row and the east column
     cub_x = snap(margin + west, GRID_X)
     lane_x = [snap(cub_x + cub_w + gap, GRID_X, up=True)]
     for _ in range(3):
         lane_x.append(snap(lane_x[-1] + lane_w + lane_channel, GRID_X, up=True))
     if lane_x[1] - lane_x[0] - lane_w > 10.0:
         sys.exit("floorplan.py: lane channels over 10 um")
-    fifo_x = snap(lane_x[-1] + lane_w + gap + decide, GRID_X, up=True)
+    fifo_x = snap(lane_x[-1] + lane_w + gap, GRID_X, up=True)
     width = snap(fifo_x + fifo_w + east + margin, GRID_X, up=True)
     lane_y = snap(margin + spine, GRID_Y, up=True)
     height = snap(lane_y + lane_h + margin, GRID_Y, up=True)

@@ -11,20 +11,20 @@ export SYNTH_LATE_DERATE = 1.10
 export KEPT_REGISTERS = u_decide.res_flag_q
 export SYNTH_UNIT_NAMES = 1
 
-# floorplan
+# floorplan, derived in the specification's floorplan section
 export CORE_MARGIN = 1.08
-export WEST_STRIP = 12
+# a pin strip of 8 um beside the CU buffers overflowed at global route (fp2)
+export WEST_STRIP = 10
 export EAST_STRIP = 8
-export DECIDE_STRIP = 8
-export COLUMN_GAP = 3
-export SPINE_HEIGHT = 14
-export LANE_CHANNEL = 5
+export COLUMN_GAP = 2.16
+export SPINE_HEIGHT = 12
+export LANE_CHANNEL = 0.864
 export UNIT_REGIONS = 1
 export MACRO_CHANNEL = 5
 export CHANNEL_DENSITY = 40
 export TAP_DISTANCE = 25
 # half the lane channel, so that no row, tap or cell stands between the lanes
-export MACRO_HALO = 2.7
+export MACRO_HALO = 0.432
 export PIN_CORNER = 3
 export PIN_GROUP_GAP = 1
 export MIN_ROUTING_LAYER = M2
@@ -68,6 +68,11 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 15
 # flat timing read the CU-stream port registers 13 ps short of hold (top_b)
 export PORT_HOLD_MARGIN = 30
+# Revision A1 replaces the AND2 in front of record bit 63 with a spare
+# inverter and AO22, which cost that path 59 ps at SS (runs/top_area.rst), so
+# repair holds the paths into the register to 60 ps more than the 25 ps of the
+# constraints.
+export A1_REPAIR_UNCERTAINTY = 85
 
 # routing
 export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.25 M7:0.25

@@ -100,7 +100,8 @@ def main():
     if geometry["spine"]:
         x0, x1, y = geometry["spine"]
         step = geometry["spine_pitch"]
-        count = int((x1 - x0) / step)
+        # stations stand at most the pitch apart
+        count = math.ceil((x1 - x0) / step)
         for number in range(count + 1):
             x, row_y = nearest_site(rows, x0 + number * (x1 - x0) / max(count, 1), y)
             for kind, master in REPEATERS:
