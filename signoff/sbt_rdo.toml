@@ -1,6 +1,12 @@
 include = "signoff/sbt_rdo.limits.toml"
 design = "designs/sbt_rdo.json"
 
+# release 1.1 recovers the top's area: its die at most 75,000 um2, 6% under
+# release 1.0, with the lanes unchanged
+[[goal]]
+figure = "die_area_um2"
+max = 75000
+
 # the lane's timing views, one for each corner; an early run may point all three at a placed lane's view
 [vars]
 lane_slow = "build/sbt_lane/sbt_lane_slow.lib"

@@ -5,6 +5,12 @@ include = "signoff/sbt_rdo.limits.toml"
 # folder of the A0 layout that the change starts from.
 design = "build/sbt_rdo_a1/design.json"
 
+# release 1.1 recovers the top's area: its die at most 75,000 um2, 6% under
+# release 1.0, with the lanes unchanged
+[[goal]]
+figure = "die_area_um2"
+max = 75000
+
 [vars]
 a0 = "build/sbt_rdo"
 lane = "build/sbt_lane_a1"
