@@ -88,6 +88,8 @@ foreach inst [[block] getInsts] {
   }
 }
 
+source $::env(FLOW_DIR)/vt_recovery.tcl
+
 foreach obstruction $edge_obstructions {
   odb::dbObstruction_destroy $obstruction
 }

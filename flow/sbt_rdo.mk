@@ -83,3 +83,8 @@ export ROUTE_RETRIES = 3
 export ROUTED_SETUP_MARGIN = 20
 export ROUTED_HOLD_MARGIN = 10
 export CLOCK_GATE_MARGIN = 25
+# Repair on the routes of the 74,445 um2 top left 29.7% of its cells in SLVT,
+# most with 80 ps or more of slack (runs/top_area.rst). Those that keep 60 ps,
+# which covers the 12 ps that sign-off's extraction reads worse, take LVT.
+export VT_RECOVERY_SLACK = 60
+export RECOVERY_VT_SUFFIX = L
