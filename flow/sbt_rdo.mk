@@ -38,9 +38,13 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
 export SPARE_SHARE = 0.035
 export SPARE_REACH = 30
-# final over globally placed cell area of the last routed top (3,205 of 2,734 um2
+# final over globally placed cell area of the last routed top (3,382 of 2,645 um2
 # without spares), so that the spares stay above 3% of the final area
-export SPARE_GROWTH = 1.17
+export SPARE_GROWTH = 1.28
+# A1's spine routes run up to the 120 um reach of its script from a spare
+# NAND2 or buffer, which read 0.41 ns of slew at SS from NAND2x1 and 0.32 ns
+# from BUFx2 (runs/top_area.rst), so the top's spares of these kinds are stronger.
+export SPARE_DRIVES = nand2:NAND2x2_ASAP7_75t_R buf:BUFx4_ASAP7_75t_R
 export SPARE_CLUSTER = *u_decide*
 export SPARE_CLUSTER_GROUPS = 4
 export SPINE_SPARE_PITCH = 100

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import math
+import os
 import sys
 
 # one group of spares, as the metal-only revisions need them
@@ -49,7 +50,18 @@ def samples(rows, step):
             yield x0 + (x1 - x0) * index / count, y
 
 
+# A level may give some kinds a stronger cell, as kind:master pairs in
+# SPARE_DRIVES, for spares that drive long routes.
+def with_drives(cells, drives):
+    stronger = dict(pair.split(":") for pair in drives.split())
+    return tuple((kind, stronger.get(kind, master)) for kind, master in cells)
+
+
 def main():
+    global GROUP, REPEATERS
+    drives = os.environ.get("SPARE_DRIVES", "")
+    GROUP = with_drives(GROUP, drives)
+    REPEATERS = with_drives(REPEATERS, drives)
     geometry = read_geometry(sys.argv[1])
     rows = geometry["rows"]
     reach = geometry["reach"] - MARGIN
