@@ -137,14 +137,16 @@ signoff: final abstract a1
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--release applies the release bars to every run
+SIGNOFF_FLAGS ?=
 signoff-lane:
-	$(PINNED) signoff run signoff/sbt_lane.toml --out $(SIGNOFF_OUT)/sbt_lane -j 4
+	$(PINNED) signoff run signoff/sbt_lane.toml --out $(SIGNOFF_OUT)/sbt_lane -j 4 $(SIGNOFF_FLAGS)
 signoff-top:
-	$(PINNED) signoff run signoff/sbt_rdo.toml --out $(SIGNOFF_OUT)/sbt_rdo -j 4
+	$(PINNED) signoff run signoff/sbt_rdo.toml --out $(SIGNOFF_OUT)/sbt_rdo -j 4 $(SIGNOFF_FLAGS)
 signoff-lane-a1:
-	$(PINNED) signoff run signoff/sbt_lane_a1.toml --out $(SIGNOFF_OUT)/sbt_lane_a1 -j 4
+	$(PINNED) signoff run signoff/sbt_lane_a1.toml --out $(SIGNOFF_OUT)/sbt_lane_a1 -j 4 $(SIGNOFF_FLAGS)
 signoff-top-a1:
-	$(PINNED) signoff run signoff/sbt_rdo_a1.toml --out $(SIGNOFF_OUT)/sbt_rdo_a1 -j 4
+	$(PINNED) signoff run signoff/sbt_rdo_a1.toml --out $(SIGNOFF_OUT)/sbt_rdo_a1 -j 4 $(SIGNOFF_FLAGS)
 own-xor:
 	+$(A1_MAKE) LEVEL=sbt_lane xor xor-fault
 	+$(A1_MAKE) LEVEL=sbt_rdo xor

@@ -540,8 +540,9 @@ flip-flops, the flip-flops on clock leaves and chains. Every standard-cell site
 of a lane lies within 15 um of a spare of each type. Reach is measured over
 the sites because macros hold none. Extra spares cluster near the quantizer's
 lambda register in each lane and near ``decide`` at the top, and spare
-buffers and inverters stand every 100 um along the spine for the long routes
-of revision A1.
+buffers and inverters stand at most 100 um apart along the spine for the long
+routes of revision A1. At the top the spare NAND2 and buffers are NAND2x2 and
+BUFx4, because those routes run up to 120 um from them.
 
 RTL freeze
 ----------

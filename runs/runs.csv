@@ -55,3 +55,8 @@ release_run,sbt_lane,signoff,32084,4517.9,59.2,9.8,0.0,10.2,0,0,make signoff at 
 release_run,sbt_lane_a1,signoff,32084,4517.9,59.2,9.4,0.0,10.3,0,0,make signoff at 9664fad; SIGNOFF PASS
 release_run,sbt_rdo,signoff,26068,3343.2,84.7,27.8,0.0,15.3,0,0,make signoff at 9664fad; SIGNOFF PASS; ir 0.78%; 166.5 mW
 release_run,sbt_rdo_a1,signoff,26068,3343.2,84.7,19.7,0.0,15.3,0,0,make signoff at 9664fad; SIGNOFF PASS
+top_area_fp2,sbt_rdo,4_cts,23787,3088.5,92.3,14.2,0.0,15.0,,,working tree after 1c117e2 with west strip 8 um; east strip 6 um; spine 11 um; gaps 1.296 um; channels 0.864 um; die 72974 um2; global route failed (1454 nets across 1326 tracks beside u_cub1)
+top_area_fp1,sbt_rdo,6_final,26955,3433.2,91.0,24.4,0.0,15.9,0,0,working tree after 1c117e2 with west strip 10 um; east strip 8 um; spine 12 um; gaps 2.16 um; channels 0.864 um; die 74445 um2; SLVT 28.0%; A1 script stopped (spine repeaters 132 um apart)
+top_area_fp3,sbt_rdo,6_final,27336,3440.7,91.1,1.0,0.0,15.2,0,0,working tree after 1c117e2 with west strip 10 um; east strip 6 um; spine 14 um; gaps 1.296 um; channels 0.864 um; die 74362 um2; SLVT 22.4%
+top_area_a1,sbt_rdo_a1,6_final,27584,3474.8,91.0,-28.1,-28.1,15.7,0,0,working tree before 6fc5e9b: fp1 with five spine stations and no A1 repair uncertainty; A0 +13.1 ps; res_ready into u_decide.res_flag_q after the A1 gates
+top_area_final,sbt_rdo,6_final,27779,3491.5,91.1,20.9,0.0,15.8,0,0,commit 8169fff; die 74445 um2; SLVT 7.6% after threshold recovery (29.7% before); A1 +20.9 ps with res_flag_q at +21.9 ps

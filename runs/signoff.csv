@@ -35,33 +35,33 @@ sbt_rdo,bench_cu16_cycles,1196
 sbt_rdo,bench_cu16_interval,1604.6
 sbt_rdo,bench_cycles,73842
 sbt_rdo,bench_multipliers,4
-sbt_rdo,cell_area_um2,3343.15
-sbt_rdo,core_area_um2,78482.9
+sbt_rdo,cell_area_um2,3259.96
+sbt_rdo,core_area_um2,73184.6
 sbt_rdo,cu16_cycles_at_8,598
-sbt_rdo,die_area_um2,79801.4
+sbt_rdo,die_area_um2,74445.5
 sbt_rdo,excepted_endpoints,72
 sbt_rdo,exceptions,4
-sbt_rdo,hold_slack_ns,0.015328
+sbt_rdo,hold_slack_ns,0.015525
 sbt_rdo,period_ns,0.8888
-sbt_rdo,power_mw,166.456
-sbt_rdo,setup_slack_ns,0.027835
+sbt_rdo,power_mw,166.444
+sbt_rdo,setup_slack_ns,0.023135
 sbt_rdo,synth_cells,14962
-sbt_rdo,timed_endpoints,17052
-sbt_rdo,wire_length_um,568318
+sbt_rdo,timed_endpoints,17046
+sbt_rdo,wire_length_um,567721
 sbt_rdo_a1,bench_cu16_cycles,1196
 sbt_rdo_a1,bench_cu16_interval,1568
 sbt_rdo_a1,bench_cycles,74104
 sbt_rdo_a1,bench_multipliers,4
-sbt_rdo_a1,cell_area_um2,3343.15
-sbt_rdo_a1,core_area_um2,78482.9
+sbt_rdo_a1,cell_area_um2,3259.96
+sbt_rdo_a1,core_area_um2,73184.6
 sbt_rdo_a1,cu16_cycles_at_8,598
-sbt_rdo_a1,die_area_um2,79801.4
+sbt_rdo_a1,die_area_um2,74445.5
 sbt_rdo_a1,excepted_endpoints,72
 sbt_rdo_a1,exceptions,4
-sbt_rdo_a1,hold_slack_ns,0.015328
+sbt_rdo_a1,hold_slack_ns,0.015526
 sbt_rdo_a1,period_ns,0.8888
-sbt_rdo_a1,power_mw,166.123
-sbt_rdo_a1,setup_slack_ns,0.019699
+sbt_rdo_a1,power_mw,166.111
+sbt_rdo_a1,setup_slack_ns,0.021914
 sbt_rdo_a1,synth_cells,14899
-sbt_rdo_a1,timed_endpoints,17054
-sbt_rdo_a1,wire_length_um,569023
+sbt_rdo_a1,timed_endpoints,17048
+sbt_rdo_a1,wire_length_um,568402
