@@ -60,3 +60,5 @@ top_area_fp1,sbt_rdo,6_final,26955,3433.2,91.0,24.4,0.0,15.9,0,0,working tree af
 top_area_fp3,sbt_rdo,6_final,27336,3440.7,91.1,1.0,0.0,15.2,0,0,working tree after 1c117e2 with west strip 10 um; east strip 6 um; spine 14 um; gaps 1.296 um; channels 0.864 um; die 74362 um2; SLVT 22.4%
 top_area_a1,sbt_rdo_a1,6_final,27584,3474.8,91.0,-28.1,-28.1,15.7,0,0,working tree before 6fc5e9b: fp1 with five spine stations and no A1 repair uncertainty; A0 +13.1 ps; res_ready into u_decide.res_flag_q after the A1 gates
 top_area_final,sbt_rdo,6_final,27779,3491.5,91.1,20.9,0.0,15.8,0,0,commit 8169fff; die 74445 um2; SLVT 7.6% after threshold recovery (29.7% before); A1 +20.9 ps with res_flag_q at +21.9 ps
+top_r11,sbt_rdo,signoff,24160,3260.0,91.1,23.1,0.0,15.5,0,0,commit aeb0cdf layouts; signoff run --record; SIGNOFF PASS; die 74445 um2; ir 0.87%; 166.4 mW
+top_a1_r11,sbt_rdo_a1,signoff,24160,3260.0,91.1,21.9,0.0,15.5,0,0,commit aeb0cdf layouts; signoff run --record; SIGNOFF PASS; 166.1 mW

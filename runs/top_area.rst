@@ -211,3 +211,72 @@ the lanes and ``decide`` as in release 1.0:
    * - ``u_decide.res_flag_q``
      - (397.3, 11.1)
      - (385.8, 11.3)
+
+Sign-off and release 1.0 against release 1.1
+--------------------------------------------
+
+``signoff run --record`` on the layouts of commit aeb0cdf gave ``SIGNOFF PASS``
+at ``sbt_rdo`` (29 passed) and ``sbt_rdo_a1`` (30 passed), with the die goal
+of 75,000 um2 beside the locked one. The A0 top's worst setup path at SS runs
+from ``u_cu_in.rd_slot`` into ``u_decide.remain[2]``, and the drop is worst at
+``u_ofifo1``'s supply pin, as in the early estimate. Flat timing (``make
+own-flat``) and the clock report (``make own-clocks``) ran on these runs'
+netlists and extraction, and every own check passed on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``top_s4``, ``top_a1_s2``)
+     - release 1.1 (``top_r11``, ``top_a1_r11``)
+   * - top die
+     - 424.66 x 187.92 um, 79,801 um2
+     - 399.60 x 186.30 um, 74,445 um2 (-6.7%)
+   * - top's own area, and the share its cells and memories take
+     - 20,158 um2, 33%
+     - 14,802 um2, 45%
+   * - lane channels
+     - 5.18 um
+     - 0.864 um
+   * - top cells after routing
+     - 26,068, 3,343.2 um2
+     - 24,160, 3,260.0 um2
+   * - setup WNS and TNS at SS, A0
+     - +27.8 ps, 0
+     - +23.1 ps, 0
+   * - setup WNS at SS, A1
+     - +19.7 ps
+     - +21.9 ps
+   * - hold at FF, A0 and A1
+     - +15.3 ps, +15.3 ps
+     - +15.5 ps, +15.5 ps
+   * - setup at global route before repair (flow)
+     - -50.4 ps, TNS -2,789 ps
+     - -52.3 ps, TNS -4,537 ps
+   * - overflow after routing, router and DRC violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - static drop, VDD and VSS (top's share 1.0%)
+     - 0.78%, 0.75%
+     - 0.86%, 0.87%
+   * - spares, of final cell area
+     - 3.41%
+     - 3.71%
+   * - SLVT share of top cells
+     - 21.4%
+     - 7.5%
+   * - power on the workload, lanes included, A0 and A1
+     - 166.5 mW, 166.1 mW
+     - 166.4 mW, 166.1 mW
+   * - flat timing, setup at SS and hold at FF
+     - +27.8 ps, +13.0 ps
+     - +23.1 ps, +13.0 ps
+   * - least lane budget slack
+     - 28.0 ps at ``u_lane0/cost_valid`` (80%)
+     - 24.3 ps at ``u_lane3/bc_data[30]`` (72%)
+   * - top clock tree at SS: skew, most latency
+     - 38.5 ps, 409 ps
+     - 43.1 ps, 404 ps
+
+What was not run: the fp floorplans were not signed off, and their figures are
+the flow's. The early drop is the flow's vectorless estimate, not sign-off's.
