@@ -509,7 +509,7 @@ in the east column).
        and M6, and what does not fit climbs to M6 over the lanes
 
 The die is then 399.60 x 186.30 um (74,445 um2), of which the top's own area
-is 14,802 um2, about 46% of it taken by its cells and memories. The lanes set
+is 14,802 um2, about 45% of it taken by its cells and memories. The lanes set
 most of the outline, and of the top's own parts the west pin strip and the
 spine's routing set the rest. Of the other floorplans tried, one with an 8 um
 west strip and an 11 um spine did not route, and one with a 14 um spine, a 6 um
