@@ -101,3 +101,27 @@ Not run
 The third run was not repeated under ``signoff run --release``; the release
 runs of the previous layouts are ``lane_rel``, ``top_rel``, ``lane_a1_rel``
 and ``top_a1_rel``, on layouts with the same figures.
+
+Release 1.1, commit 05fe412
+---------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+05fe412, with ``build`` linked to a new empty folder, rebuilt both levels of
+both revisions in 13 minutes and ended after 2 hours 33 minutes with
+``signoff: 13 passed, 0 failed``. Its layouts are byte for byte those of the
+working build (top A0 and A1 DEF, lane GDS), and the lanes' equal those of
+release 1.0. Every sign-off run applied the release bars::
+
+  SIGNOFF PASS sbt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sbt_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS sbt_rdo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sbt_rdo_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` and
+passed (top die 74,445 um2, setup +23.1 and +21.9 ps, hold +15.5 ps, 166.44
+and 166.11 mW). The own checks passed with the figures of the working build:
+A1 equivalence, XOR (17 layers below M1 identical at both levels, and the
+moved-cell case failing as it must), floorplan, spares (3.55% lane, 3.71%
+top), SLVT share (10.5%, 7.5%), reset, scan, flat timing (setup +23.1 ps,
+least lane budget slack 24.3 ps at ``u_lane3/bc_data[30]``) and the clock
+trees (top skew 43.1 ps at SS).

@@ -62,3 +62,7 @@ top_area_a1,sbt_rdo_a1,6_final,27584,3474.8,91.0,-28.1,-28.1,15.7,0,0,working tr
 top_area_final,sbt_rdo,6_final,27779,3491.5,91.1,20.9,0.0,15.8,0,0,commit 8169fff; die 74445 um2; SLVT 7.6% after threshold recovery (29.7% before); A1 +20.9 ps with res_flag_q at +21.9 ps
 top_r11,sbt_rdo,signoff,24160,3260.0,91.1,23.1,0.0,15.5,0,0,commit aeb0cdf layouts; signoff run --record; SIGNOFF PASS; die 74445 um2; ir 0.87%; 166.4 mW
 top_a1_r11,sbt_rdo_a1,signoff,24160,3260.0,91.1,21.9,0.0,15.5,0,0,commit aeb0cdf layouts; signoff run --record; SIGNOFF PASS; 166.1 mW
+release_1_1,sbt_lane,signoff,32084,4517.9,59.2,9.8,0.0,10.2,0,0,make signoff SIGNOFF_FLAGS=--release at 05fe412 from a clean checkout; SIGNOFF PASS
+release_1_1,sbt_lane_a1,signoff,32084,4517.9,59.2,9.4,0.0,10.3,0,0,make signoff SIGNOFF_FLAGS=--release at 05fe412; SIGNOFF PASS
+release_1_1,sbt_rdo,signoff,24160,3260.0,91.1,23.1,0.0,15.5,0,0,make signoff SIGNOFF_FLAGS=--release at 05fe412; SIGNOFF PASS; die 74445 um2; 166.4 mW
+release_1_1,sbt_rdo_a1,signoff,24160,3260.0,91.1,21.9,0.0,15.5,0,0,make signoff SIGNOFF_FLAGS=--release at 05fe412; SIGNOFF PASS; 166.1 mW

@@ -28,7 +28,9 @@ databases and views rebuild byte-identical) and places them in a smaller top
 `lane_s3` and `lane_a1_s2`, which the lanes' runs of this session repeated
 with equal figures, and the top figures from `top_r11` and `top_a1_r11`:
 `signoff run --record` on the layouts of commit aeb0cdf, recorded in
-[runs/signoff.csv](runs/signoff.csv). The records are in [runs/](runs/).
+[runs/signoff.csv](runs/signoff.csv). The whole release run from a clean
+checkout of commit 05fe412 rebuilt the same layouts and gave the same figures.
+The records are in [runs/](runs/).
 
 | target | required | lane A0 (`lane_s3`) | top A0 (`top_r11`) |
 |---|---|---|---|
@@ -51,7 +53,7 @@ with equal figures, and the top figures from `top_r11` and `top_a1_r11`:
 | 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled; **692 measured at 8** (`make bench-8`, open) | |
 | power on the workload | | 35.0 mW | 166.4 mW, lanes included |
 | flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +23.1 ps at SS, hold +13.0 ps at FF, every lane pin within its share; the least budget slack is 24.3 ps at `u_lane3/bc_data[30]` (72%), and the most use of a share 75.5% at `u_lane3/cand_ready` against 80% | |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: `lane_rel`) | **SIGNOFF PASS** (`top_r11`) |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s3`; `--release` in `release_1_1`) | **SIGNOFF PASS** (`top_r11`; `--release` in `release_1_1`) |
 
 Revision A1, on the same layouts with spares rewired:
 
@@ -63,7 +65,7 @@ Revision A1, on the same layouts with spares rewired:
 | setup at SS, hold at FF | no negative slack | +9.4 ps, +10.3 ps | +21.9 ps, +15.5 ps |
 | slack into the A1 registers at SS | 100 ps for the lane's change | lambda register: 399.7 ps in A0, 328.1 ps in A1 | record bit 63: repair keeps 60 ps for the A1 gates; +86.9 ps in A1 (flow) |
 | equivalence | A1 netlist equal to the patched RTL | proved in two steps, through the synthesized patched RTL (`make a1-equivalence`), and by sign-off `equiv` | the same |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: `lane_a1_rel`) | **SIGNOFF PASS** (`top_a1_r11`) |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_a1_s2`; `--release` in `release_1_1`) | **SIGNOFF PASS** (`top_a1_r11`; `--release` in `release_1_1`) |
 
 ## State
 
@@ -73,10 +75,14 @@ release 1.0 held. Both tops give `SIGNOFF PASS` (`top_r11`, `top_a1_r11`),
 and on the same layouts every own check passed: the A1 equivalence, the XOR of
 A1 against A0 (no difference below M1), floorplan and scan targets, spares,
 SLVT share, the four-state reset check and the scan shift simulation, flat
-timing with the lane budgets, and the clock trees. The whole run of the
-release, one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 05fe412, had not ended when this was written, so release 1.1 is not yet
-confirmed under the release bars from a clean checkout.
+timing with the lane budgets, and the clock trees. One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+05fe412, with an empty build folder, rebuilt both levels of both revisions to
+the same layouts, gave `SIGNOFF PASS` under the release bars at all four
+configurations with the recorded figures, and passed every own check
+(`signoff: 13 passed, 0 failed`, `release_1_1` in
+[runs/runs.csv](runs/runs.csv), [runs/release_run.rst](runs/release_run.rst)).
+`make handoff` builds the views of both revisions (top LEF 399.6 x 186.3 um).
 [signoff/pending](signoff/pending) holds one row of the project's own, the
 workload at eight multipliers, which the design as built does not use (see
 below). Release 1.0 still rebuilds from commit 9664fad (its documents are at
