@@ -45,7 +45,7 @@ fp2: narrow columns and an 11 um spine
 West strip 8 um, east strip 6 um, gaps 1.296 um, spine 11 um, channels
 0.864 um with halos of 0.432 um: 393.98 x 185.22 um (72,974 um2).
 
-Global routing failed (``GRT-0116``). The router counted 1,454 nets that must
+Global routing failed. The router counted 1,454 nets that must
 leave the 9.1 um between the west edge and ``u_cub1`` (the CU buffer's 267
 signal pins, the west ports and the input logic) across 1,326 tracks, and 6%
 of the die asked for more than detailed routing can fill, up to 149% near
@@ -67,7 +67,7 @@ fp1's floorplan is that of the final top, whose picture is
 West strip 10 um, east strip 8 um, gaps 2.16 um, spine 12 um, channels
 0.864 um with halos of 0.432 um: 399.60 x 186.30 um (74,445 um2). The
 memories' own grid takes the same halo as the rows, since a larger one
-overlaps rows (``PDN-0008``), and the extra M7 pair at the east edge is added
+overlaps rows, and the extra M7 pair at the east edge is added
 only where it fits inside the core.
 
 Global routing passed with more congestion than release 1.0: 2,319 gcells in
