@@ -278,3 +278,100 @@ closing layouts.
        The figure is listed as open.
      - ``make bench-8`` (``runs/eight_multipliers.rst``)
      - open
+
+Memory clock gating
+-------------------
+
+Release 1.2 gates every memory clock pin by its own port's enable, because
+the memory Liberty charges a full access's clock energy on every edge of an
+ungated pin. The plan was reviewed from the requirements and the plan alone
+(P1 to P3), and the change to the specification's clocking section by a
+reviewer who read only the specification and the change and worked through
+a read in the first cycle after reset, a read and a write of one address in
+one cycle, a held read output, scan shift and the return to functional mode,
+and the gate enable's timing (P4 to P7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - P1
+     - The clock-tree stage takes each memory clock pin off its net and hangs
+       the memory on a buffer found from the leaves of the pin's old net.
+       Behind a gate that net has no leaf, so the stage stops. One buffer a
+       memory would also merge the separately gated read and write clocks,
+       and an ICGx1 on a 25 fF pin gives about 220 ps of slew.
+     - high
+     - The gates' clock inputs leave the net while the tree is built and
+       then hang on the net above the nearest leaf. Each gated memory pin
+       has a clock buffer of its own behind its gate.
+     - the clock-tree stage of both levels, and sign-off's electrical and
+       clock checks
+     - passes
+   * - P2
+     - Placement is timed with ideal clocks, so the gate's earlier clock, the
+       memory pins' later clock and the memory inputs' hold (50 ps in the
+       Liberty, lane hold +10.2 ps) read unchanged.
+     - medium
+     - Judged on the clock-tree database with propagated clocks, per memory
+       pin (``flow/memory_clocks.tcl``), then sign-off at SS and FF.
+     - ``runs/power.rst``, sign-off at both levels
+     - passes
+   * - P3
+     - A rule "no enable while the clock is stopped" never fires on a gate
+       that stays open. A ``u_lvl`` read gate held open costs about 2.9 mW
+       and passes the bench.
+     - medium
+     - The wrappers assert that at every rising edge of a gated memory clock
+       with ``scan_en`` low the port's enable is high.
+     - bench with the assertions, and the mutant listed in ``tb/README.rst``
+     - listed
+   * - P4
+     - Before the first reset the enables are unknown, so a gate's output
+       goes from 0 to unknown, which is a rising edge, and the gated-clock
+       assertion fires. The text also said that memories are idle through
+       reset, but in a lane accesses go on until the control registers clear
+       at the third edge.
+     - medium
+     - The assertion checks only an edge that ends at 1. The specification
+       states that accesses can go on until the third edge of reset in a lane
+       and the second at the top.
+     - the bench's reset runs, which start from unknown state in the
+       four-state simulator
+     - passes
+   * - P5
+     - The Reset section said that reset is ORed into every clock-gate
+       enable. A memory gate built to it would open in every reset cycle with
+       its enable low, and fire the new assertion.
+     - low
+     - The Reset section now names the units' gates and excepts the memory
+       gates.
+     - the bench's reset runs with the assertions
+     - passes
+   * - P6
+     - The rule that a read never meets a write of its word in a 1R1W memory
+       rested on the bench alone. A FIFO that accepted a push while full and
+       popping would read and write one word in one cycle.
+     - medium
+     - The specification gives each memory's reason: the output FIFO refuses
+       a write at a count of 128 and reads only above 0, ``u_lvl`` is never
+       read and written together, and a transpose pass reads a word only
+       after the pass before has written it. The wrappers assert that the two
+       addresses differ whenever both ports are enabled.
+     - bench with the wrapper assertions and ``a_fill_credit``
+     - passes
+   * - P7
+     - The 40 ps of the plan was applied to the memory pin, which moves only
+       by the gate's delay, and no figure was given at FF for the memory
+       inputs' hold.
+     - low
+     - The specification gives the measured arrivals of the memory pins and
+       the gates' clock pins at SS and FF against the flip-flops.
+     - ``flow/memory_clocks.tcl`` on the clock-tree database
+     - passes

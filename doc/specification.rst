@@ -33,18 +33,18 @@ A CU has a width ``W`` and height ``H`` of 8, 16 or 32 each. Samples are
 The eight candidates are numbered as follows. The kept region starts at
 ``(x0, y0)`` and is ``w`` wide and ``h`` tall.
 
-===  =====================  ==================  ========  ========  ===========  ===========
-#    split                  kept region          x0        y0        horizontal   vertical
-===  =====================  ==================  ========  ========  ===========  ===========
-0    half vertical, pos 0   W/2 x H              0         0         DCT-VIII     DST-VII
-1    half vertical, pos 1   W/2 x H              W/2       0         DST-VII      DST-VII
-2    half horizontal, pos 0 W x H/2              0         0         DST-VII      DCT-VIII
-3    half horizontal, pos 1 W x H/2              0         H/2       DST-VII      DST-VII
-4    quarter vertical, 0    W/4 x H              0         0         DCT-VIII     DST-VII
-5    quarter vertical, 1    W/4 x H              3W/4      0         DST-VII      DST-VII
-6    quarter horizontal, 0  W x H/4              0         0         DST-VII      DCT-VIII
-7    quarter horizontal, 1  W x H/4              0         3H/4      DST-VII      DST-VII
-===  =====================  ==================  ========  ========  ===========  ===========
+===  =======================  ==================  ========  ========  ===========  ===========
+#    split                    kept region          x0        y0        horizontal   vertical
+===  =======================  ==================  ========  ========  ===========  ===========
+0    half vertical, pos 0     W/2 x H              0         0         DCT-VIII     DST-VII
+1    half vertical, pos 1     W/2 x H              W/2       0         DST-VII      DST-VII
+2    half horizontal, pos 0   W x H/2              0         0         DST-VII      DCT-VIII
+3    half horizontal, pos 1   W x H/2              0         H/2       DST-VII      DST-VII
+4    quarter vertical, 0      W/4 x H              0         0         DCT-VIII     DST-VII
+5    quarter vertical, 1      W/4 x H              3W/4      0         DST-VII      DST-VII
+6    quarter horizontal, 0    W x H/4              0         0         DST-VII      DCT-VIII
+7    quarter horizontal, 1    W x H/4              0         3H/4      DST-VII      DST-VII
+===  =======================  ==================  ========  ========  ===========  ===========
 
 A half split needs the split dimension to be at least 8, which every CU size
 meets, and a quarter split at least 16. The valid set of a CU is the
@@ -377,8 +377,9 @@ Reset
 ``rst_n`` is active low and synchronous to ``clk``. The port registers at the
 top take ``rst_n`` straight from the pin. Internally the reset is registered
 once at the top and once more at each lane's boundary. Control registers are
-reset and datapath registers are not, and the reset is ORed into every
-clock-gate enable so that gated units see it. The minimum reset length is 4
+reset and datapath registers are not, and the reset is ORed into the enable of
+every unit's clock gate so that gated units see it. The memory gates take no
+reset (see Clocking). The minimum reset length is 4
 cycles. The interface specification gives the cycles in which the port
 handshakes are held off. SRAM contents
 are not cleared, and every packet, CU, record and level packet in flight is
@@ -403,6 +404,101 @@ mode               period    uncertainty  scan_en
 ``shift``          10 ns     25 ps setup  1
                                8 ps hold
 =================  ========  ===========  ==========
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Every memory clock pin has a clock gate of its own inside the memory's
+wrapper, enabled by the enable of that pin's port, so that a memory sees a
+clock edge only in a cycle in which the port is accessed. The enable also
+stays on the memory's own enable pin, and every memory model ignores an edge
+with its enable low, so the gated memories read and write the same words in
+the same cycles as ungated ones would.
+
+==========================  ============  =========  ========================================
+memory                      wrapper       clock pin  gate enable
+==========================  ============  =========  ========================================
+``u_res0``, ``u_res1``      ``sram_res``  ``clk``    ``ce``, a write or a read of that buffer
+``u_trp0``, ``u_trp1``      ``rf_trp``    ``rclk``   ``ren``
+                                          ``wclk``   ``wen``
+``u_lvl``                   ``rf_lvl``    ``rclk``   ``ren``
+                                          ``wclk``   ``wen``
+``u_cub0``, ``u_cub1``      ``sram_cub``  ``clk``    ``ce``
+``u_ofifo0``, ``u_ofifo1``  ``rf_trp``    ``rclk``   ``ren``
+                                          ``wclk``   ``wen``
+==========================  ============  =========  ========================================
+
+An access at rising edge ``n`` has its enable formed in the cycle before
+``n``, as before gating. The gate latches the enable while ``clk`` is low and
+passes edge ``n`` when it is high. The gate's clock pin hangs on the tree
+where the memory's clock buffer hung, on the net above the nearest leaf of the
+register tree, and the memory pin sits behind the gate and a clock buffer of
+its own. The memory pin therefore arrives later than before by the gate's
+delay, and the gate's clock pin about one leaf buffer earlier than the
+flip-flops.
+
+=========================  ==============  ==============  ==============  ==============
+clock arrival against the  lane, SS        lane, FF        top, SS         top, FF
+level's mean flip-flop
+=========================  ==============  ==============  ==============  ==============
+memory pins, release 1.1   -1 to +27 ps    +2 to +21 ps    +3 to +13 ps    +2 to +11 ps
+memory pins, gated         +42 to +49 ps   +18 to +31 ps   +44 to +52 ps   +17 to +30 ps
+gates' clock pins          -39 to -32 ps                   -40 to -32 ps
+=========================  ==============  ==============  ==============  ==============
+
+The enable must settle a gate setup before the gate's clock pin, so it has
+about one leaf buffer less than a flip-flop's input. The memory outputs have
+the gate's delay less of their cycle, and the memory inputs need that much
+more hold, which the layout's hold repair adds at the pins' channels. The
+figures are from the clock-tree databases of both levels with propagated
+clocks.
+
+The memory gates take no reset, because memories are not cleared and a
+memory needs no edge to reset. Every memory enable comes from control
+registers or from a port handshake that reset holds off. Accesses that were
+under way can go on until those registers clear, which is at the third edge
+after ``rst_n`` is sampled low in a lane and at the second at the top. From
+then to the end of reset every memory is idle with its clock stopped. A read
+in the first cycle after reset has its enable high in that cycle, and the gate
+passes that edge like any other.
+
+A read output holds until the next read, which ``u_lvl`` relies on between the
+reads of an emit. Without a read the read clock stops, and the output holds
+exactly as it does with the clock running and the enable low.
+
+The read and write clocks of a 1R1W memory are gated apart and can arrive a
+few picoseconds apart. A read and a write of the same word in one cycle would
+then depend on that skew, so the design must not issue one. Each memory keeps
+the rule for its own reason.
+
+============================  ==============================================
+memory                        why a read never meets a write of its word
+============================  ==============================================
+``u_ofifo0``, ``u_ofifo1``    The write address leads the read address by the
+                              FIFO's count. A read needs a count above 0, and a
+                              write is refused at a count of 128.
+``u_lvl``                     It is read only by an emit and written only by a
+                              traceback, and the lane scheduling rules never
+                              run the two together.
+``u_trp0``, ``u_trp1``        A pass reads a word only after the pass before
+                              has written all of it. A read that met a write
+                              of its word would return the old word and fail
+                              the bench's comparison with the model.
+============================  ==============================================
+
+The wrappers also assert that the two addresses differ whenever both ports
+are enabled.
+
+In scan shift, ``scan_en`` opens every memory gate like the other gates, so
+the memories see every edge and take whatever their enables say, as they did
+before gating. Memory contents are not kept across scan. When ``scan_en``
+falls, each gate returns to its enable at the next low phase of ``clk``.
+
+The wrappers assert that at every rising edge of a gated memory clock with
+``scan_en`` low the port's enable is high, so that a gate that stays open,
+which changes only power, is still caught in simulation. An edge from 0 to
+an unknown value, which a gate gives before the first reset while its enable
+is still unknown, is not checked.
 
 Every flip-flop is a scan flip-flop. The chains are stitched by placement
 after a first global placement: eight chains a lane on ``scan_in[7:0]`` and
