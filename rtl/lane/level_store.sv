@@ -1,6 +1,7 @@
 module level_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         offer_valid,
   input  logic [2:0]   offer_cand,
@@ -64,14 +65,15 @@ module level_store (
   end
 
   rf_lvl u_lvl (
-    .clk   (clk),
-    .ren   (lvl_rd_en),
-    .raddr (lvl_rd_index[7:2]),
-    .rdata (read_data),
-    .wen   (write_valid),
-    .waddr (write_index[7:2]),
-    .wdata ({4{write_level}}),
-    .wmask (write_mask)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (lvl_rd_en),
+    .raddr   (lvl_rd_index[7:2]),
+    .rdata   (read_data),
+    .wen     (write_valid),
+    .waddr   (write_index[7:2]),
+    .wdata   ({4{write_level}}),
+    .wmask   (write_mask)
   );
 
   always_ff @(posedge clk) begin

@@ -307,6 +307,7 @@ module quant_path (
   level_store u_level_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .offer_valid     (result_valid),
     .offer_cand      (cand_q),
     .offer_slot      (slot_q),

@@ -1,5 +1,6 @@
 module res_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         wr_en,
   input  logic         wr_buf,
   input  logic [5:0]   wr_addr,
@@ -24,21 +25,23 @@ module res_store (
   end
 
   sram_res u_res0 (
-    .clk   (clk),
-    .ce    (ce[0]),
-    .we    (we[0]),
-    .addr  (addr[0]),
-    .wdata (wr_data),
-    .rdata (rdata[0])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ce[0]),
+    .we      (we[0]),
+    .addr    (addr[0]),
+    .wdata   (wr_data),
+    .rdata   (rdata[0])
   );
 
   sram_res u_res1 (
-    .clk   (clk),
-    .ce    (ce[1]),
-    .we    (we[1]),
-    .addr  (addr[1]),
-    .wdata (wr_data),
-    .rdata (rdata[1])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ce[1]),
+    .we      (we[1]),
+    .addr    (addr[1]),
+    .wdata   (wr_data),
+    .rdata   (rdata[1])
   );
 
   always_ff @(posedge clk) begin

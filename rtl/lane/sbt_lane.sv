@@ -151,6 +151,7 @@ module sbt_lane
 
   res_store u_store (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (res_wr_en),
     .wr_buf  (res_wr_buf),
     .wr_addr (res_wr_addr),
@@ -263,14 +264,15 @@ module sbt_lane
   );
 
   rf_trp u_trp0 (
-    .clk   (clk),
-    .ren   (trp0_ren),
-    .raddr (trp0_raddr),
-    .rdata (trp0_rdata),
-    .wen   (trp0_wen),
-    .waddr (trp0_waddr),
-    .wdata (trp0_wdata),
-    .wmask (trp0_wmask)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (trp0_ren),
+    .raddr   (trp0_raddr),
+    .rdata   (trp0_rdata),
+    .wen     (trp0_wen),
+    .waddr   (trp0_waddr),
+    .wdata   (trp0_wdata),
+    .wmask   (trp0_wmask)
   );
 
   // u_trp1 shared with the trellis steps
@@ -298,14 +300,15 @@ module sbt_lane
   assign trp1_mux_wmask = qp_busy ? step_wmask : trp1_wmask;
 
   rf_trp u_trp1 (
-    .clk   (clk),
-    .ren   (trp1_mux_ren),
-    .raddr (trp1_mux_raddr),
-    .rdata (trp1_rdata),
-    .wen   (trp1_mux_wen),
-    .waddr (trp1_mux_waddr),
-    .wdata (trp1_mux_wdata),
-    .wmask (trp1_mux_wmask)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (trp1_mux_ren),
+    .raddr   (trp1_mux_raddr),
+    .rdata   (trp1_rdata),
+    .wen     (trp1_mux_wen),
+    .waddr   (trp1_mux_waddr),
+    .wdata   (trp1_mux_wdata),
+    .wmask   (trp1_mux_wmask)
   );
 
   // checks wait for the first reset, because simulation may start from any state

@@ -136,21 +136,23 @@ module sbt_rdo (
 
   // CU buffer, two macros side by side
   sram_cub u_cub0 (
-    .clk   (clk),
-    .ce    (cub_ce),
-    .we    (cub_we),
-    .addr  (cub_addr),
-    .wdata (cub_wdata[127:0]),
-    .rdata (cub_rdata[127:0])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (cub_ce),
+    .we      (cub_we),
+    .addr    (cub_addr),
+    .wdata   (cub_wdata[127:0]),
+    .rdata   (cub_rdata[127:0])
   );
 
   sram_cub u_cub1 (
-    .clk   (clk),
-    .ce    (cub_ce),
-    .we    (cub_we),
-    .addr  (cub_addr),
-    .wdata (cub_wdata[255:128]),
-    .rdata (cub_rdata[255:128])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (cub_ce),
+    .we      (cub_we),
+    .addr    (cub_addr),
+    .wdata   (cub_wdata[255:128]),
+    .rdata   (cub_rdata[255:128])
   );
 
   dispatch u_dispatch (
@@ -349,25 +351,27 @@ module sbt_rdo (
 
   // output FIFO, two macros side by side
   rf_trp u_ofifo0 (
-    .clk   (clk),
-    .ren   (fifo_ren),
-    .raddr (fifo_raddr),
-    .rdata (fifo_rdata[63:0]),
-    .wen   (fifo_wen),
-    .waddr (fifo_waddr),
-    .wdata (fifo_wdata[63:0]),
-    .wmask ({64{1'b1}})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (fifo_ren),
+    .raddr   (fifo_raddr),
+    .rdata   (fifo_rdata[63:0]),
+    .wen     (fifo_wen),
+    .waddr   (fifo_waddr),
+    .wdata   (fifo_wdata[63:0]),
+    .wmask   ({64{1'b1}})
   );
 
   rf_trp u_ofifo1 (
-    .clk   (clk),
-    .ren   (fifo_ren),
-    .raddr (fifo_raddr),
-    .rdata (fifo_rdata[127:64]),
-    .wen   (fifo_wen),
-    .waddr (fifo_waddr),
-    .wdata (fifo_wdata[127:64]),
-    .wmask ({64{1'b1}})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (fifo_ren),
+    .raddr   (fifo_raddr),
+    .rdata   (fifo_rdata[127:64]),
+    .wen     (fifo_wen),
+    .waddr   (fifo_waddr),
+    .wdata   (fifo_wdata[127:64]),
+    .wmask   ({64{1'b1}})
   );
 
   // lane chains pass through, top chains 32 to 35 are stitched after placement
