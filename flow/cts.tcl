@@ -2,23 +2,39 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage 3_2_place {slow fast}
 source $::env(FLOW_DIR)/clock_paths.tcl
 
-# The memory clock pins leave the net while the tree is built, so that the
-# builder puts them on no macro tree of their own, balanced apart from the
-# flops. A hardened block stays on, since its view gives its insertion delay.
-set macro_clocks {}
+# Every memory clock pin sits behind a clock gate of its own. The gates' clock
+# inputs leave the net while the tree is built, so that the builder puts the
+# memories on no macro tree of their own, balanced apart from the flops. A
+# hardened block stays on, since its view gives its insertion delay.
+set memory_gates {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match $::env(MEMORY_MASTERS) [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [regexp $::env(MACRO_CLOCK_PINS) [[$iterm getMTerm] getName]]} {
-      lappend macro_clocks [list $iterm $net]
-      $iterm disconnect
+    set gated_net [$iterm getNet]
+    if {$gated_net eq "NULL" || ![regexp $::env(MACRO_CLOCK_PINS) [[$iterm getMTerm] getName]]} {
+      continue
     }
+    set gate {}
+    foreach driver [$gated_net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$gate eq "" || ![string match $::env(CLOCK_GATE_PATTERN) [[$gate getMaster] getName]]} {
+      error "memory clock pin $pin_name is not driven by a clock gate"
+    }
+    if {[llength [$gated_net getITerms]] != 2} {
+      error "the gate of $pin_name drives other pins too"
+    }
+    set gate_clock [$gate findITerm $::env(CLOCK_GATE_CLOCK)]
+    lappend memory_gates [list $gate $gate_clock [$gate_clock getNet] $iterm]
+    $gate_clock disconnect
   }
 }
-puts "memory clock pins taken off the tree: [llength $macro_clocks]"
+puts "memory clock gates taken off the tree: [llength $memory_gates]"
 
 # the platform's estimate for clock wires is about three times what the upper layers give
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
@@ -29,20 +45,16 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$tree_options
 
-# Each memory gets a clock buffer of its own, fed from the net above the
-# nearest leaf of the register tree, so that it is clocked with the flops; its
-# clock pins take 25 fF each, which would slow a shared leaf past the slew limit.
+# Each memory gate takes the net above the nearest leaf of the register tree,
+# so that its memory is clocked with the flops, and sits beside its memory
+# pin. The pin takes 25 fF, which a gate alone would drive far past the slew
+# limit, so a clock buffer of its own stands between the gate and the pin.
 set memory_buffer [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
-set memory_pins {}
-foreach entry $macro_clocks {
-  lassign $entry iterm net
-  dict lappend memory_pins [[$iterm getInst] getName] $entry
-}
-dict for {name entries} $memory_pins {
-  lassign [lindex $entries 0] iterm net
+foreach entry $memory_gates {
+  lassign $entry gate gate_clock net iterm
   set leaves [tree_leaves $net]
   if {[llength $leaves] == 0} {
-    error "net [$net getName] has no leaf of the tree for $name"
+    error "net [$net getName] has no leaf of the tree for [$gate getName]"
   }
   set pin [pin_centre $iterm]
   set best {}
@@ -55,19 +67,27 @@ dict for {name entries} $memory_pins {
   }
   set leaf_driver [[lindex $best 0] getFirstOutput]
   set feed [[[$leaf_driver getInst] findITerm $::env(CTS_BUFFER_INPUT)] getNet]
+  $gate_clock connect $feed
 
-  set buffer [odb::dbInst_create [block] $memory_buffer clkbuf_memory_[string map {. _} $name]]
-  set clock_net [odb::dbNet_create [block] clknet_memory_[string map {. _} $name]]
+  set name [string map {. _ / _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+  set buffer [odb::dbInst_create [block] $memory_buffer clkbuf_memory_$name]
+  set clock_net [odb::dbNet_create [block] clknet_memory_$name]
   $clock_net setSigType CLOCK
-  [$buffer findITerm $::env(CTS_BUFFER_INPUT)] connect $feed
+  set gated_net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm $::env(CTS_BUFFER_INPUT)] connect $gated_net
   [$buffer findITerm $::env(CTS_BUFFER_OUTPUT)] connect $clock_net
-  foreach entry $entries {
-    [lindex $entry 0] connect $clock_net
-  }
+  $iterm connect $clock_net
+
+  # gate and buffer side by side in front of the pin, legalized below
   set leaf_place [[$leaf_driver getInst] getLocation]
-  $buffer setLocation [expr {([lindex $leaf_place 0] + [lindex $pin 0]) / 2}] [expr {([lindex $leaf_place 1] + [lindex $pin 1]) / 2}]
+  set x [expr {([lindex $leaf_place 0] + 3 * [lindex $pin 0]) / 4}]
+  set y [expr {([lindex $leaf_place 1] + 3 * [lindex $pin 1]) / 4}]
+  $gate setLocation $x $y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s: %d clock pins on %s, fed from %s" $name [llength $entries] [$buffer getName] [$feed getName]]
+  puts [format "%s: gate %s on %s, pin on %s" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+    [$gate getName] [$feed getName] [$buffer getName]]
 }
 detailed_placement
 global_connect

@@ -313,6 +313,11 @@ def top_plan(ports, instances, sizes, report):
                                              (west_edge, core[1], lane_x[1], lane_y)]),
                ("decide", "u_decide.*", [(lane_x[2] + lane_w, core[1], core[2], lane_y)]),
                ("output", "u_out_stage.*", [(east_edge, lane_y, core[2], core[3])])]
+    # the broadcast registers may stand in the middle of the spine instead,
+    # halving their longest route to a lane
+    if setting("BROADCAST_REGION", "") == "middle":
+        regions.insert(0, ("broadcast", "u_dispatch.bc_*",
+                           [(lane_x[1] + lane_w / 2, core[1], lane_x[2] + lane_w / 2, lane_y)]))
     if setting("UNIT_REGIONS") == "0":
         regions = []
 

@@ -54,6 +54,7 @@ export CTS_BUFFER_OUTPUT = Y
 export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_PATTERN = ICG*
 export CLOCK_GATE_ENABLE = ENA
+export CLOCK_GATE_CLOCK = CLK
 export FASTEST_VT_SUFFIX = SL
 
 # fill and layout
