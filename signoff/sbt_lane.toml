@@ -1,6 +1,12 @@
 include = "signoff/sbt_lane.limits.toml"
 design = "designs/sbt_lane.json"
 
+# release 1.2 gates each memory clock pin by its port's enable: workload power
+# at most 16 mW a lane, an estimate on the abstract memory models
+[[goal]]
+figure = "power_mw"
+max = 16
+
 [files]
 synth = "build/sbt_lane/1_synth.v"
 def = "build/sbt_lane/6_final.def"

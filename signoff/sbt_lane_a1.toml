@@ -19,6 +19,12 @@ gds = "build/sbt_lane_a1/6_final.gds"
 start = "$a0/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
+# release 1.2 gates each memory clock pin by its port's enable: workload power
+# at most 16 mW a lane, an estimate on the abstract memory models
+[[goal]]
+figure = "power_mw"
+max = 16
+
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -1,6 +1,12 @@
 include = "signoff/sbt_rdo.limits.toml"
 design = "designs/sbt_rdo.json"
 
+# release 1.2 gates each memory clock pin by its port's enable: workload power
+# at most 80 mW with the four lanes, an estimate on the abstract memory models
+[[goal]]
+figure = "power_mw"
+max = 80
+
 # release 1.1 recovers the top's area: its die at most 75,000 um2, 6% under
 # release 1.0, with the lanes unchanged
 [[goal]]
