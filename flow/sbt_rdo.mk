@@ -20,8 +20,6 @@ export COLUMN_GAP = 2.16
 export SPINE_HEIGHT = 12
 export LANE_CHANNEL = 0.864
 export UNIT_REGIONS = 1
-# the broadcast registers in the middle of the spine, nearer the far lanes
-export BROADCAST_REGION = middle
 export MACRO_CHANNEL = 5
 export CHANNEL_DENSITY = 40
 export TAP_DISTANCE = 25
