@@ -309,8 +309,8 @@ and the gate enable's timing (P4 to P7).
        and an ICGx1 on a 25 fF pin gives about 220 ps of slew.
      - high
      - The gates' clock inputs leave the net while the tree is built and
-       then hang on the net above the nearest leaf. Each gated memory pin
-       has a clock buffer of its own behind its gate.
+       then hang one tree level above the nearest leaf buffer's input. Each
+       gated memory pin has a clock buffer of its own behind its gate.
      - the clock-tree stage of both levels, and sign-off's electrical and
        clock checks
      - passes
@@ -371,7 +371,10 @@ and the gate enable's timing (P4 to P7).
        by the gate's delay, and no figure was given at FF for the memory
        inputs' hold.
      - low
-     - The specification gives the measured arrivals of the memory pins and
-       the gates' clock pins at SS and FF against the flip-flops.
+     - The gate hangs one tree level higher, so that the memory pin arrives
+       with the flip-flops. The specification gives the measured arrivals
+       at SS and FF. Hung at the leaf's input, the memory pins came 38 to
+       46 ps late and set the lane view's insertion delay, and the top's
+       flip-flops were clocked 120 ps after the lanes' (``runs/power.rst``).
      - ``flow/memory_clocks.tcl`` on the clock-tree database
      - passes

@@ -430,28 +430,28 @@ memory                      wrapper       clock pin  gate enable
 
 An access at rising edge ``n`` has its enable formed in the cycle before
 ``n``, as before gating. The gate latches the enable while ``clk`` is low and
-passes edge ``n`` when it is high. The gate's clock pin hangs on the tree
-where the memory's clock buffer hung, on the net above the nearest leaf of the
-register tree, and the memory pin sits behind the gate and a clock buffer of
-its own. The memory pin therefore arrives later than before by the gate's
-delay, and the gate's clock pin about one leaf buffer earlier than the
-flip-flops.
+passes edge ``n`` when it is high. The gate and the memory pin's own clock
+buffer take about two tree buffers' delay, so the gate's clock pin hangs one
+level of the register tree above the input of the nearest leaf buffer. The
+memory pin then arrives with the flip-flops, as it did before gating, and a
+late memory pin does not set the insertion delay of the lane's timing view,
+against which the top balances its own tree. The gate's clock pin arrives
+about two tree buffers earlier than the flip-flops.
 
-=========================  ==============  ==============  ==============  ==============
-clock arrival against the  lane, SS        lane, FF        top, SS         top, FF
-level's mean flip-flop
-=========================  ==============  ==============  ==============  ==============
-memory pins, release 1.1   -1 to +27 ps    +2 to +21 ps    +3 to +13 ps    +2 to +11 ps
-memory pins, gated         +42 to +49 ps   +18 to +31 ps   +44 to +52 ps   +17 to +30 ps
-gates' clock pins          -39 to -32 ps                   -40 to -32 ps
-=========================  ==============  ==============  ==============  ==============
+=========================  ==============  ==============
+clock arrival against the  SS              FF
+lane's mean flip-flop
+=========================  ==============  ==============
+memory pins, release 1.1   +2 to +17 ps    +3 to +15 ps
+memory pins, gated         -4 to +3 ps     -4 to +4 ps
+gates' clock pins          -84 to -78 ps
+=========================  ==============  ==============
 
 The enable must settle a gate setup before the gate's clock pin, so it has
-about one leaf buffer less than a flip-flop's input. The memory outputs have
-the gate's delay less of their cycle, and the memory inputs need that much
-more hold, which the layout's hold repair adds at the pins' channels. The
-figures are from the clock-tree databases of both levels with propagated
-clocks.
+about two tree buffers less than a flip-flop's input (at least 148 ps of
+slack remains on the routed lane). The memory paths keep the timing of
+release 1.1. The figures are from the routed lane with propagated clocks and
+the layout's own extraction.
 
 The memory gates take no reset, because memories are not cleared and a
 memory needs no edge to reset. Every memory enable comes from control

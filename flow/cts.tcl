@@ -45,7 +45,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$tree_options
 
-# Each memory gate takes the net above the nearest leaf of the register tree,
+# Each memory gate takes a net of the register tree above the nearest leaf,
 # so that its memory is clocked with the flops, and sits beside its memory
 # pin. The pin takes 25 fF, which a gate alone would drive far past the slew
 # limit, so a clock buffer of its own stands between the gate and the pin.
@@ -67,6 +67,23 @@ foreach entry $memory_gates {
   }
   set leaf_driver [[lindex $best 0] getFirstOutput]
   set feed [[[$leaf_driver getInst] findITerm $::env(CTS_BUFFER_INPUT)] getNet]
+
+  # The gate and the pin's buffer take about two tree buffers' delay, so the
+  # gate hangs MEMORY_GATE_LEVELS tree levels higher than a leaf buffer's
+  # input. The memory pin then arrives with the flops, and a late memory pin
+  # no longer sets the insertion delay of the level's timing view.
+  for {set level 0} {$level < $::env(MEMORY_GATE_LEVELS)} {incr level} {
+    set driver {}
+    foreach terminal [$feed getITerms] {
+      if {[$terminal isOutputSignal]} {
+        set driver [$terminal getInst]
+      }
+    }
+    if {$driver eq "" || ![is_tree_buffer $driver]} {
+      break
+    }
+    set feed [[$driver findITerm $::env(CTS_BUFFER_INPUT)] getNet]
+  }
   $gate_clock connect $feed
 
   set name [string map {. _ / _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]

@@ -55,6 +55,7 @@ export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
+export MEMORY_GATE_LEVELS = 1
 
 # repair after the tree and on global routes
 export SETUP_MARGIN = 10
