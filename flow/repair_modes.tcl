@@ -36,3 +36,39 @@ if {[info exists ::env(A1_REPAIR_UNCERTAINTY)] && $::env(A1_REPAIR_UNCERTAINTY) 
   }
   set_clock_uncertainty -setup $::env(A1_REPAIR_UNCERTAINTY) [get_pins $kept_clocks]
 }
+
+# The lanes' views time a lane input against the lane's own register, which
+# leaves the top side of the path far more than the lane's port budget, so
+# repair would stop short of the budget that flat timing holds each lane pin
+# to. Where LANE_INPUT_BUDGETS is set, the path to each lane input is held to
+# its share of the period less LANE_BUDGET_MARGIN, counted from the launching
+# register's clock pin. These limits serve repair only; sign-off times the
+# lane pins by the views, and flat timing by the shares.
+if {[info exists ::env(LANE_INPUT_BUDGETS)] && $::env(LANE_INPUT_BUDGETS) ne ""} {
+  set period [get_property [get_clocks clk] period]
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match $::env(MEMORY_MASTERS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match $::env(LANE_BUDGET_SKIP) $name]} {
+        continue
+      }
+      foreach entry $::env(LANE_INPUT_BUDGETS) {
+        lassign [split $entry :] pattern share
+        if {[string match $pattern $name]} {
+          set_max_delay -ignore_clock_latency [expr {0.01 * $share * $period - $::env(LANE_BUDGET_MARGIN)}] \
+            -to [get_pins [$inst getName]/$name]
+          incr held
+          break
+        }
+      }
+    }
+  }
+  if {$held == 0} {
+    error "LANE_INPUT_BUDGETS ($::env(LANE_INPUT_BUDGETS)) holds no lane input"
+  }
+  puts "lane inputs held to their budgets: $held"
+}

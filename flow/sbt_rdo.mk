@@ -78,6 +78,14 @@ export PORT_HOLD_MARGIN = 30
 # repair holds the paths into the register to 60 ps more than the 25 ps of the
 # constraints.
 export A1_REPAIR_UNCERTAINTY = 85
+# lane input shares of the period outside the lane, as flat timing holds them,
+# first match first; scan pins are timed in the shift mode
+export LANE_INPUT_BUDGETS = bc_*:72 cand_*:72 out_*:72 cost_*:75 sel_*:75 *:60
+export LANE_BUDGET_SKIP = scan_*
+# Flat timing counts a lane pin from the mean clock of that lane's registers,
+# which come about 40 ps before the top's at SS, and the layout's extraction
+# reads up to 20 ps better than sign-off's on these routes.
+export LANE_BUDGET_MARGIN = 70
 
 # routing
 export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.25 M7:0.25
