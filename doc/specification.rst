@@ -438,20 +438,20 @@ late memory pin does not set the insertion delay of the lane's timing view,
 against which the top balances its own tree. The gate's clock pin arrives
 about two tree buffers earlier than the flip-flops.
 
-=========================  ==============  ==============
-clock arrival against the  SS              FF
-lane's mean flip-flop
-=========================  ==============  ==============
-memory pins, release 1.1   +2 to +17 ps    +3 to +15 ps
-memory pins, gated         -4 to +3 ps     -4 to +4 ps
-gates' clock pins          -84 to -78 ps
-=========================  ==============  ==============
+=========================  ==============  ==============  ==============  ==============
+clock arrival against the  lane, SS        lane, FF        top, SS         top, FF
+level's mean flip-flop
+=========================  ==============  ==============  ==============  ==============
+memory pins, release 1.1   +2 to +17 ps    +3 to +15 ps    +4 to +11 ps    +1 to +9 ps
+memory pins, gated         -4 to +3 ps     -4 to +4 ps     -28 to +7 ps    -15 to +3 ps
+gates' clock pins          -84 to -78 ps                   -110 to -88 ps
+=========================  ==============  ==============  ==============  ==============
 
 The enable must settle a gate setup before the gate's clock pin, so it has
 about two tree buffers less than a flip-flop's input (at least 148 ps of
-slack remains on the routed lane). The memory paths keep the timing of
-release 1.1. The figures are from the routed lane with propagated clocks and
-the layout's own extraction.
+slack remains on the routed lane and 61 ps at the top). The memory paths keep
+the timing of release 1.1. The figures are from the routed levels with
+propagated clocks and the layout's own extraction.
 
 The memory gates take no reset, because memories are not cleared and a
 memory needs no edge to reset. Every memory enable comes from control
