@@ -55,12 +55,4 @@ module rf_lvl (
     end
   end
 
-  // A read never meets a write of its own word, since the two gated clocks
-  // may arrive a few picoseconds apart.
-  always_ff @(posedge clk) begin
-    if (ren === 1'b1 && wen === 1'b1 && test_en === 1'b0) begin
-      assert (raddr != waddr);
-    end
-  end
-
 endmodule

@@ -122,4 +122,11 @@ module level_store (
     end
   end
 
+  // an emit and a traceback never use u_lvl in the same cycle
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && !scan_en) begin
+      assert (!(lvl_rd_en && write_valid));
+    end
+  end
+
 endmodule

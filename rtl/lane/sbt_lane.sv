@@ -319,6 +319,19 @@ module sbt_lane
     end
   end
 
+  // A read never meets a write of its own word, since the two gated clocks
+  // of a transpose memory may arrive a few picoseconds apart.
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed && !scan_en) begin
+      if (trp0_ren && trp0_wen) begin
+        assert (trp0_raddr != trp0_waddr);
+      end
+      if (trp1_mux_ren && trp1_mux_wen) begin
+        assert (trp1_mux_raddr != trp1_mux_waddr);
+      end
+    end
+  end
+
   // one driver a cycle
   always_ff @(posedge clk) begin
     if (!rst && checks_armed) begin

@@ -254,6 +254,7 @@ module out_stage (
   assign lvl_data = lvl_data_q;
   assign lvl_last = lvl_last_q;
 
+  a_fifo_word: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(fifo_ren && fifo_wen && fifo_raddr == fifo_waddr));
   a_fill_credit: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(wr_valid && fifo_count == 8'd128));
   a_skid: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(rd_land && !p_free && q_count == 2'd2));
   a_one_ready: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (out_ready_q & (out_ready_q - 4'd1)) == 4'd0);
