@@ -362,9 +362,9 @@ and the gate enable's timing (P4 to P7).
      - The specification gives each memory's reason: the output FIFO refuses
        a write at a count of 128 and reads only above 0, ``u_lvl`` is never
        read and written together, and a transpose pass reads a word only
-       after the pass before has written it. The wrappers assert that the two
-       addresses differ whenever both ports are enabled.
-     - bench with the wrapper assertions and ``a_fill_credit``
+       after the pass before has written it. The lane and the top assert
+       each rule after the first reset.
+     - bench with those assertions and ``a_fill_credit``
      - passes
    * - P7
      - The 40 ps of the plan was applied to the memory pin, which moves only

@@ -486,8 +486,9 @@ memory                        why a read never meets a write of its word
                               the bench's comparison with the model.
 ============================  ==============================================
 
-The wrappers also assert that the two addresses differ whenever both ports
-are enabled.
+After the first reset, the lane asserts that a transpose memory never reads
+and writes one word in a cycle and that ``u_lvl`` is never read and written in
+one cycle, and the top asserts the rule for the output FIFO.
 
 In scan shift, ``scan_en`` opens every memory gate like the other gates, so
 the memories see every edge and take whatever their enables say, as they did
