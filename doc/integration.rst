@@ -130,7 +130,10 @@ final layout (``make signoff``).
 Each level has its own clock tree from its ``clk`` pin, and the lanes' ``clk``
 pins are leaves of the top's tree. SRAM clock pins are leaves of the register
 tree. Every unit that idles has an ICG cell behind the ``clock_gate`` wrapper,
-with its test enable on ``scan_en``. The insertion delay from the top's
+with its test enable on ``scan_en``, and so has every SRAM clock pin, enabled
+by its port's own enable. The memory gates are inside the block and change
+nothing at its ports: in ``shift`` they are open like every other gate, and
+SRAM contents are not kept across scan as before. The insertion delay from the top's
 ``clk`` pin and the skew of each level come from the clock report of the
 final layouts (``make own-clocks``).
 
@@ -207,6 +210,22 @@ The analysis takes the power of each SRAM from the specification: 1.0 mW for
 each fakeram_256x128, 0.7 mW for each fakeram7_64x256 and 0.4 mW for each
 fakeregfile. The block's power on the workload comes from the sign-off run of
 the top, whose figure includes the lanes.
+
+The workload power of each level at each corner below comes from
+``scripts/power_corners.py`` on the sign-off runs of release 1.2, with the
+activity and extraction of those runs. Its typical figure equals the sign-off
+command's. The memories have typical views only, so their share is the same at
+every corner. Every figure is an estimate on the abstract memory models,
+whose Liberty charges a full access's clock energy on every edge of an
+enabled clock pin, where a compiled memory would charge less.
+
+======  ===============  ===============
+corner  lane (mW)        block (mW)
+======  ===============  ===============
+SS      12.99
+TT      14.22
+FF      16.41
+======  ===============  ===============
 
 Hand-off views
 --------------

@@ -66,3 +66,17 @@ release_1_1,sbt_lane,signoff,32084,4517.9,59.2,9.8,0.0,10.2,0,0,make signoff SIG
 release_1_1,sbt_lane_a1,signoff,32084,4517.9,59.2,9.4,0.0,10.3,0,0,make signoff SIGNOFF_FLAGS=--release at 05fe412; SIGNOFF PASS
 release_1_1,sbt_rdo,signoff,24160,3260.0,91.1,23.1,0.0,15.5,0,0,make signoff SIGNOFF_FLAGS=--release at 05fe412; SIGNOFF PASS; die 74445 um2; 166.4 mW
 release_1_1,sbt_rdo_a1,signoff,24160,3260.0,91.1,21.9,0.0,15.5,0,0,make signoff SIGNOFF_FLAGS=--release at 05fe412; SIGNOFF PASS; 166.1 mW
+bench_r12,sbt_rdo,bench,,,,,,,,,signoff run --only lock design bench coverage mutants on the gated RTL (commit d2245d6); mutants 28 of 30 with 1 equivalent; control 19 of 20; cu16_cycles 1196
+lane_g1,sbt_lane,6_final,32909,4586.8,59.4,11.3,0.0,10.6,0,0,memory gates on the leaf buffer's input net; flow extraction; memory pins +38 to +46 ps after the flip-flops at SS; 2747 hold buffers
+lane_g1,sbt_lane,signoff,32909,4586.8,59.4,16.0,0.0,11.1,0,0,signoff run on lane_g1; every check passed but record; 14.24 mW
+top_g1,sbt_rdo,6_final,29505,3625.0,91.2,21.5,0.0,13.3,0,0,on lane_g1; top registers 482.5 ps mean at SS (release 1.1 400.2); flat timing on flow extraction: hold -8.3 ps and 60 lane pins short of their budgets
+bcast_g1,sbt_rdo,3_2_place,19834,2784.9,90.3,-3.9,-7.3,19.5,,,BROADCAST_REGION middle on lane_g1; the same top without it -40.1 ps and TNS -170 ps at placement
+bcast_g1,sbt_rdo,5_route,,,,,,,15730,1133,global route 12141 gcell edges over capacity (3131 without); detailed route faults left; dropped
+lane_g2,sbt_lane,6_final,31973,4505.9,58.9,7.1,0.0,10.3,0,0,memory gates one tree level higher (MEMORY_GATE_LEVELS 1); memory pins -4 to +3 ps at SS
+lane_g2,sbt_lane,signoff,31973,4505.9,58.9,9.1,0.0,11.6,0,0,signoff run --record on commit c0021fd; SIGNOFF PASS; 14.22 mW
+lane_a1_g2,sbt_lane_a1,signoff,31973,4505.9,58.9,6.1,0.0,11.6,0,0,signoff run --record; SIGNOFF PASS; 56 nets rerouted; 14.02 mW
+top_g2,sbt_rdo,6_final,26679,3400.7,90.9,8.6,0.0,13.1,0,0,on lane_g2; top registers 406.6 ps mean at SS; flat timing on flow extraction: 24 lane input pins short of their budgets (-57.5 ps at u_lane1/rst_n)
+top_g3,sbt_rdo,6_final,27447,3464.0,91.0,-0.3,-0.3,15.7,0,0,lane inputs held to their shares less 30 ps in repair (wns includes those limits); flat: 3 pins short (-17.3 ps at u_lane3/bc_data[75])
+top_g4,sbt_rdo,6_final,27343,3485.9,91.0,24.5,0.0,15.9,0,0,margin 70 ps (commit 783a765); flat timing on flow extraction passes: setup +24.3 ps; hold +11.1 ps; least budget slack 14.2 ps
+lane_s12,sbt_lane,signoff,31973,4505.9,58.9,9.1,0.0,11.6,0,0,signoff run --record on the layout of commit c0021fd with the RTL of 7df4e43 (assertion lines only; netlist byte-identical); SIGNOFF PASS; 14.22 mW; drop 0.19%
+lane_a1_s12,sbt_lane_a1,signoff,31973,4505.9,58.9,6.1,0.0,11.6,0,0,signoff run --record; SIGNOFF PASS; 56 nets rerouted; 14.02 mW

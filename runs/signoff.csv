@@ -3,34 +3,34 @@ sbt_lane,bench_cu16_cycles,1196
 sbt_lane,bench_cu16_interval,1604.6
 sbt_lane,bench_cycles,73842
 sbt_lane,bench_multipliers,4
-sbt_lane,cell_area_um2,4517.88
-sbt_lane,core_area_um2,14357
-sbt_lane,die_area_um2,14910.8
+sbt_lane,cell_area_um2,4505.88
+sbt_lane,core_area_um2,14402.7
+sbt_lane,die_area_um2,14957.7
 sbt_lane,excepted_endpoints,16
 sbt_lane,exceptions,4
-sbt_lane,hold_slack_ns,0.010168
+sbt_lane,hold_slack_ns,0.01157
 sbt_lane,period_ns,0.8888
-sbt_lane,power_mw,35.0277
-sbt_lane,setup_slack_ns,0.009762
-sbt_lane,synth_cells,26177
-sbt_lane,timed_endpoints,20670
-sbt_lane,wire_length_um,179813
+sbt_lane,power_mw,14.2163
+sbt_lane,setup_slack_ns,0.009106
+sbt_lane,synth_cells,26377
+sbt_lane,timed_endpoints,20686
+sbt_lane,wire_length_um,190827
 sbt_lane_a1,bench_cu16_cycles,1196
 sbt_lane_a1,bench_cu16_interval,1568
 sbt_lane_a1,bench_cycles,74104
 sbt_lane_a1,bench_multipliers,4
-sbt_lane_a1,cell_area_um2,4517.88
-sbt_lane_a1,core_area_um2,14357
-sbt_lane_a1,die_area_um2,14910.8
+sbt_lane_a1,cell_area_um2,4505.88
+sbt_lane_a1,core_area_um2,14402.7
+sbt_lane_a1,die_area_um2,14957.7
 sbt_lane_a1,excepted_endpoints,16
 sbt_lane_a1,exceptions,4
-sbt_lane_a1,hold_slack_ns,0.010296
+sbt_lane_a1,hold_slack_ns,0.011593
 sbt_lane_a1,period_ns,0.8888
-sbt_lane_a1,power_mw,34.9646
-sbt_lane_a1,setup_slack_ns,0.009357
-sbt_lane_a1,synth_cells,26075
-sbt_lane_a1,timed_endpoints,20670
-sbt_lane_a1,wire_length_um,180623
+sbt_lane_a1,power_mw,14.0206
+sbt_lane_a1,setup_slack_ns,0.006131
+sbt_lane_a1,synth_cells,26091
+sbt_lane_a1,timed_endpoints,20686
+sbt_lane_a1,wire_length_um,191571
 sbt_rdo,bench_cu16_cycles,1196
 sbt_rdo,bench_cu16_interval,1604.6
 sbt_rdo,bench_cycles,73842

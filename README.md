@@ -69,9 +69,10 @@ Revision A1, on the same layouts with spares rewired:
 
 ## State
 
-The build on main carries the memory clock gating of release 1.2 and is not
-yet signed off. Release 1.1, described below, is signed off and rebuilds from
-commit c0c3c82.
+The build on main carries the memory clock gating of release 1.2. Its lanes
+of both revisions give `SIGNOFF PASS` (`lane_s12`, `lane_a1_s12`, 14.2 mW a
+lane on the workload), and the tops are not yet signed off. Release 1.1,
+described below, is signed off and rebuilds from commit c0c3c82.
 
 This is release 1.1 of Paysandu-SBT, revisions A0 and A1: the lanes of
 release 1.0 in a top die of 74,445 um2, 6.7% smaller, with every target of
