@@ -22,20 +22,20 @@ Where the power went
 
 Release 1.1, lane run of the release run ``release_1_1``, in mW:
 
-=================================  ==================  ========  =======  =====  =========  =======  ========
-memory                             cell                internal  leakage  total  clock pin  edges    enabled
-=================================  ==================  ========  =======  =====  =========  =======  ========
-``u_quant.u_level_store.u_lvl``    fakeregfile_64x64   6.06      0.129    6.19   rclk       100%     3.5%
-                                                                                 wclk       100%     9.2%
-``u_store.u_res0``                 fakeram7_64x256     3.03      0.129    3.16   clk        100%     22.3%
-``u_store.u_res1``                 fakeram7_64x256     3.03      0.129    3.16   clk        100%     24.0%
-``u_trp0``                         fakeregfile_128x64  6.06      0.129    6.19   rclk       100%     23.3%
-                                                                                 wclk       100%     10.1%
-``u_trp1``                         fakeregfile_128x64  6.06      0.129    6.19   rclk       100%     12.1%
-                                                                                 wclk       100%     11.1%
-``u_cub0``, ``u_cub1`` (top)       fakeram_256x128     3.03      0.129    3.16   clk        100%     4.2%
-``u_ofifo0``, ``u_ofifo1`` (top)   fakeregfile_128x64  6.06      0.129    6.19   rclk, wclk 100%     1.2%
-=================================  ==================  ========  =======  =====  =========  =======  ========
+================================  ==================  ========  =======  =====  ==========  =====  =======
+memory                            cell                internal  leakage  total  clock pin   edges  enabled
+================================  ==================  ========  =======  =====  ==========  =====  =======
+``u_quant.u_level_store.u_lvl``   fakeregfile_64x64   6.06      0.129    6.19   rclk        100%   3.5%
+                                                                                wclk        100%   9.2%
+``u_store.u_res0``                fakeram7_64x256     3.03      0.129    3.16   clk         100%   22.3%
+``u_store.u_res1``                fakeram7_64x256     3.03      0.129    3.16   clk         100%   24.0%
+``u_trp0``                        fakeregfile_128x64  6.06      0.129    6.19   rclk        100%   23.3%
+                                                                                wclk        100%   10.1%
+``u_trp1``                        fakeregfile_128x64  6.06      0.129    6.19   rclk        100%   12.1%
+                                                                                wclk        100%   11.1%
+``u_cub0``, ``u_cub1`` (top)      fakeram_256x128     3.03      0.129    3.16   clk         100%   4.2%
+``u_ofifo0``, ``u_ofifo1`` (top)  fakeregfile_128x64  6.06      0.129    6.19   rclk, wclk  100%   1.2%
+================================  ==================  ========  =======  =====  ==========  =====  =======
 
 "edges" is the clock pin's edges as a share of the clock's, and "enabled"
 the share of cycles in which the port's enable is high (static probability
