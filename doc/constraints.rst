@@ -117,3 +117,12 @@ The sign-off command judges each level against its own budgets and does not
 compare them. ``scripts/flat_timing.py`` links both final netlists with
 their parasitics and holds every lane pin to the share of its interface at
 both corners in both modes.
+
+The lanes' timing views time a lane input against the lane's own register,
+which leaves the top side of the path far more than its share, so the top's
+layout would not see the budget. Repair at the top therefore holds the path
+to each functional lane input to its share of the period less 70 ps, counted
+from the launching register's clock pin (``LANE_INPUT_BUDGETS`` in the top's
+settings). The 70 ps cover the lanes' registers, which are clocked about 40 ps
+before the top's at SS, and the difference between the layout's extraction
+and sign-off's. These limits serve repair alone and are in no SDC.
