@@ -35,19 +35,19 @@ sbt_rdo,bench_cu16_cycles,1196
 sbt_rdo,bench_cu16_interval,1604.6
 sbt_rdo,bench_cycles,73842
 sbt_rdo,bench_multipliers,4
-sbt_rdo,cell_area_um2,3259.96
-sbt_rdo,core_area_um2,73184.6
+sbt_rdo,cell_area_um2,3485.89
+sbt_rdo,core_area_um2,73399.2
 sbt_rdo,cu16_cycles_at_8,598
-sbt_rdo,die_area_um2,74445.5
+sbt_rdo,die_area_um2,74661.3
 sbt_rdo,excepted_endpoints,72
 sbt_rdo,exceptions,4
-sbt_rdo,hold_slack_ns,0.015525
+sbt_rdo,hold_slack_ns,0.015611
 sbt_rdo,period_ns,0.8888
-sbt_rdo,power_mw,166.444
-sbt_rdo,setup_slack_ns,0.023135
-sbt_rdo,synth_cells,14962
-sbt_rdo,timed_endpoints,17046
-sbt_rdo,wire_length_um,567721
+sbt_rdo,power_mw,65.2486
+sbt_rdo,setup_slack_ns,0.031741
+sbt_rdo,synth_cells,15096
+sbt_rdo,timed_endpoints,17058
+sbt_rdo,wire_length_um,578398
 sbt_rdo_a1,bench_cu16_cycles,1196
 sbt_rdo_a1,bench_cu16_interval,1568
 sbt_rdo_a1,bench_cycles,74104
