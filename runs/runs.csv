@@ -80,5 +80,6 @@ top_g3,sbt_rdo,6_final,27447,3464.0,91.0,-0.3,-0.3,15.7,0,0,lane inputs held to 
 top_g4,sbt_rdo,6_final,27343,3485.9,91.0,24.5,0.0,15.9,0,0,margin 70 ps (commit 783a765); flat timing on flow extraction passes: setup +24.3 ps; hold +11.1 ps; least budget slack 14.2 ps
 lane_s12,sbt_lane,signoff,31973,4505.9,58.9,9.1,0.0,11.6,0,0,signoff run --record on the layout of commit c0021fd with the RTL of 7df4e43 (assertion lines only; netlist byte-identical); SIGNOFF PASS; 14.22 mW; drop 0.19%
 lane_a1_s12,sbt_lane_a1,signoff,31973,4505.9,58.9,6.1,0.0,11.6,0,0,signoff run --record; SIGNOFF PASS; 56 nets rerouted; 14.02 mW
-ci_r12,all,ci,,,,,,,,,make ci at commit bcccada with an empty HOME kept out: ci 12 passed 0 failed; mutants 28 of 30 with 1 equivalent
+ci_r12,all,ci,,,,,,,,,make ci at commit bcccada in the working build: ci 12 passed 0 failed; mutants 28 of 30 with 1 equivalent
 top_s12,sbt_rdo,signoff,27343,3485.9,91.0,31.7,0.0,15.6,0,0,signoff run --record on the layout of commit 783a765 (RTL of 7df4e43); SIGNOFF PASS; 65.25 mW with the lanes; drop 0.58%
+top_a1_s12,sbt_rdo_a1,signoff,27343,3485.9,91.0,31.7,0.0,15.6,0,0,signoff run --record; SIGNOFF PASS; 40 nets rerouted; no cell changed; 64.38 mW

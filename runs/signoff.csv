@@ -52,16 +52,16 @@ sbt_rdo_a1,bench_cu16_cycles,1196
 sbt_rdo_a1,bench_cu16_interval,1568
 sbt_rdo_a1,bench_cycles,74104
 sbt_rdo_a1,bench_multipliers,4
-sbt_rdo_a1,cell_area_um2,3259.96
-sbt_rdo_a1,core_area_um2,73184.6
+sbt_rdo_a1,cell_area_um2,3485.89
+sbt_rdo_a1,core_area_um2,73399.2
 sbt_rdo_a1,cu16_cycles_at_8,598
-sbt_rdo_a1,die_area_um2,74445.5
+sbt_rdo_a1,die_area_um2,74661.3
 sbt_rdo_a1,excepted_endpoints,72
 sbt_rdo_a1,exceptions,4
-sbt_rdo_a1,hold_slack_ns,0.015526
+sbt_rdo_a1,hold_slack_ns,0.015611
 sbt_rdo_a1,period_ns,0.8888
-sbt_rdo_a1,power_mw,166.111
-sbt_rdo_a1,setup_slack_ns,0.021914
-sbt_rdo_a1,synth_cells,14899
-sbt_rdo_a1,timed_endpoints,17048
-sbt_rdo_a1,wire_length_um,568402
+sbt_rdo_a1,power_mw,64.3806
+sbt_rdo_a1,setup_slack_ns,0.031741
+sbt_rdo_a1,synth_cells,15217
+sbt_rdo_a1,timed_endpoints,17060
+sbt_rdo_a1,wire_length_um,578855

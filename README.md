@@ -9,11 +9,13 @@ DST-VII and DCT-VIII kernels, quantizes it with a four-state dependent
 quantization trellis and returns a cost. The top compares the costs with the
 full-block cost, sends a 64-bit result record and streams the levels and the
 reconstructed residual of the winner. The design holds 24 SRAMs (five in each
-lane and four at the top).
+lane and four at the top). Release 1.2 gates every memory clock pin by its
+own port's enable, which cuts the workload power from 166.4 mW to about
+65 mW, an estimate on the abstract memory models ([runs/power.rst](runs/power.rst)).
 
 <img src="doc/sbt_rdo.png" width="600" alt="routed sbt_rdo: CU buffers in the west column, four lanes in a row on the spine, output memories in the east column">
 
-The picture is the routed top of release 1.1 (`make sbt_rdo-picture`), north
+The picture is the routed top of release 1.2 (`make sbt_rdo-picture`), north
 up: `u_cub0` and `u_cub1` in the west column, the four lanes in a row over the
 spine that holds `dispatch` and `decide`, and `u_ofifo0` and `u_ofifo1` at the
 foot of the east column. [doc/sbt_lane.png](doc/sbt_lane.png) shows a lane.
@@ -21,91 +23,100 @@ foot of the east column. [doc/sbt_lane.png](doc/sbt_lane.png) shows a lane.
 ## Targets and results
 
 Revision A0 is the RTL frozen at commit 2307e40, with lane assertions added
-after freeze (review finding K3), and revision A1 adds the two metal-only
-changes of `eco/`. Release 1.1 keeps the lanes of release 1.0 exactly (their
-databases and views rebuild byte-identical) and places them in a smaller top
-([runs/top_area.rst](runs/top_area.rst)). The lane figures come from
-`lane_s3` and `lane_a1_s2`, which the lanes' runs of this session repeated
-with equal figures, and the top figures from `top_r11` and `top_a1_r11`:
-`signoff run --record` on the layouts of commit aeb0cdf, recorded in
-[runs/signoff.csv](runs/signoff.csv). The whole release run from a clean
-checkout of commit 05fe412 rebuilt the same layouts and gave the same figures.
-The records are in [runs/](runs/).
+after freeze (review finding K3) and, for release 1.2, a clock gate on every
+memory clock pin inside the memory wrappers. Revision A1 adds the two
+metal-only changes of `eco/`. The figures below come from `lane_s12`,
+`lane_a1_s12`, `top_s12` and `top_a1_s12`: `signoff run --record` on the
+layouts of commit 783a765 (RTL of 7df4e43, whose last change adds assertion
+lines only, with byte-identical netlists), recorded in
+[runs/signoff.csv](runs/signoff.csv). Power figures rest on the abstract
+memory models and are estimates ([runs/power.rst](runs/power.rst)).
 
-| target | required | lane A0 (`lane_s3`) | top A0 (`top_r11`) |
+| target | required | lane A0 (`lane_s12`) | top A0 (`top_s12`) |
 |---|---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +9.8 ps | +23.1 ps |
-| hold at FF, and at SS and TT | no negative slack | +10.2 ps | +15.5 ps |
-| scan shift, 100 MHz | no negative slack, chains whole | setup +3.75 ns; 8 chains pass the shift simulation | setup +5.12 ns; 36 chains pass the shift simulation |
+| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +9.1 ps | +31.7 ps |
+| hold at FF, and at SS and TT | no negative slack | +11.6 ps | +15.6 ps |
+| scan shift, 100 MHz | no negative slack, chains whole | setup +3.76 ns; 8 chains pass the shift simulation | setup +5.06 ns; 36 chains pass the shift simulation |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC; `sdc` passes | the same |
 | port budgets | 400, 355 and 445 ps at the top | per interface, 60% to 80% of the period outside ([doc/constraints.rst](doc/constraints.rst)) | in the SDC; `sdc` passes |
 | lanes in a row, channels | at most 10 um, no cells | | 0.864 um, no cells |
 | outline | lane at most 15,100 um2, top at most 80,800 um2; release 1.1: top at most 75,000 um2 | 86.83 x 171.72 um, 14,911 um2 | 399.60 x 186.30 um, 74,445 um2 |
-| utilization, spares included | 56% in each lane | 57.1% at placement, 59.2% routed | |
+| utilization, spares included | 56% in each lane | 57.1% at placement, 58.9% routed | |
 | layers | lanes M1-M5, top M1-M7 | routing check passes, top layer M5 | routing check passes, top layer M7 |
-| SLVT share | at most 28% | 10.5% | 7.5% |
-| static IR drop | 2% per rail, 1% at each level | 0.44% VDD, 0.40% VSS | 0.86% VDD, 0.87% VSS |
-| spares | 3% of cell area, 15 um reach in a lane | 3.55% of 4,517.9 um2 | 3.71% of 3,260.0 um2 |
-| clock tree | sign-off's ASAP7 limits | skew 19.2 ps, latency 227 ps, slew 32.4 ps | skew 43.1 ps, latency 404 ps, slew 26.1 ps |
+| SLVT share | at most 28% | 10.6% | 8.3% |
+| static IR drop | 2% per rail, 1% at each level | 0.19% | 0.58% |
+| spares | 3% of cell area, 15 um reach in a lane | 3.56% of 4,505.9 um2 | 3.47% of 3,485.9 um2 |
+| clock tree | sign-off's ASAP7 limits | skew 24.3 ps, latency 226 ps, slew 31.4 ps | skew 42.4 ps, latency 389 ps, slew 33.9 ps |
 | DRC, LVS, routing | no marker | 0 DRC, 0 router violations, LVS passes | 0 DRC, 0 router violations, LVS passes |
-| cells | about 26,000 a lane, 14,000 at the top | 26,177 after synthesis | 14,962 after synthesis; 119,624 at both levels |
+| cells | about 26,000 a lane, 14,000 at the top | 26,377 after synthesis | 15,095 after synthesis |
 | multipliers per engine | 8 planned, 4 to 12 accepted | 4, nearest the cell estimate | |
 | 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled; **692 measured at 8** (`make bench-8`, open) | |
-| power on the workload | | 35.0 mW | 166.4 mW, lanes included |
+| power on the workload (release 1.2 goals) | lane at most 16 mW, block at most 80 mW | 14.22 mW (13.0, 14.2, 16.4 at SS, TT, FF) | 65.25 mW, lanes included |
 | flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +23.1 ps at SS, hold +13.0 ps at FF, every lane pin within its share; the least budget slack is 24.3 ps at `u_lane3/bc_data[30]` (72%), and the most use of a share 75.5% at `u_lane3/cand_ready` against 80% | |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s3`; `--release` in `release_1_1`) | **SIGNOFF PASS** (`top_r11`; `--release` in `release_1_1`) |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s12`) | **SIGNOFF PASS** (`top_s12`) |
 
 Revision A1, on the same layouts with spares rewired:
 
-| target | required | lane A1 (`lane_a1_s2`) | top A1 (`top_a1_r11`) |
+| target | required | lane A1 (`lane_a1_s12`) | top A1 (`top_a1_s12`) |
 |---|---|---|---|
-| cells added, removed, moved, resized | none | 0, 0, 0, 0; 57 nets rerouted | 0, 0, 0, 0; 40 nets rerouted |
+| cells added, removed, moved, resized | none | 0, 0, 0, 0; 56 nets rerouted | 0, 0, 0, 0; 40 nets rerouted |
 | placement, base layers, clock tree, ports | frozen | 0 changes each (`frozen`) | 0 changes each (`frozen`) |
 | XOR against A0 below M1 | no difference | identical on all 17 layers; M2-M5 and V1-V4 changed | identical on all 17 layers; M2-M7 and V1-V6 changed |
-| setup at SS, hold at FF | no negative slack | +9.4 ps, +10.3 ps | +21.9 ps, +15.5 ps |
-| slack into the A1 registers at SS | 100 ps for the lane's change | lambda register: 399.7 ps in A0, 328.1 ps in A1 | record bit 63: repair keeps 60 ps for the A1 gates; +86.9 ps in A1 (flow) |
+| setup at SS, hold at FF | no negative slack | +6.1 ps, +11.6 ps | +31.7 ps, +15.6 ps |
+| slack into the A1 registers at SS | 100 ps for the lane's change | lambda register: 309.9 ps in A0, 310.1 ps in A1 (flow) | record bit 63: repair keeps 60 ps for the A1 gates |
 | equivalence | A1 netlist equal to the patched RTL | proved in two steps, through the synthesized patched RTL (`make a1-equivalence`), and by sign-off `equiv` | the same |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_a1_s2`; `--release` in `release_1_1`) | **SIGNOFF PASS** (`top_a1_r11`; `--release` in `release_1_1`) |
+| power on the workload | goals as A0 | 14.02 mW | 64.38 mW |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_a1_s12`) | **SIGNOFF PASS** (`top_a1_s12`) |
 
 ## State
 
-The build on main carries the memory clock gating of release 1.2. Its lanes
-of both revisions give `SIGNOFF PASS` (`lane_s12`, `lane_a1_s12`, 14.2 mW a
-lane on the workload), and the tops are not yet signed off. Release 1.1,
-described below, is signed off and rebuilds from commit c0c3c82.
+This is release 1.2 of Paysandu-SBT, revisions A0 and A1: the design of
+release 1.1 with a clock gate on every memory clock pin, enabled by its
+port's own enable (the specification's Clocking section). The workload power
+falls from 166.4 mW to 65.25 mW for the block and from 35.0 mW to 14.2 mW a
+lane, against goals of 80 mW and 16 mW that the sign-off configurations of
+both revisions now hold. These are estimates on the abstract memory models,
+whose Liberty charges a full access's clock energy on every edge, so the
+saving in silicon is smaller. All four configurations give `SIGNOFF PASS`
+with the power goals (`lane_s12`, `lane_a1_s12`, `top_s12`, `top_a1_s12`).
+The whole release run from a clean checkout (`make signoff
+SIGNOFF_FLAGS=--release`) has not been run for release 1.2. Release 1.1
+rebuilds from commit c0c3c82 (its release run was at 05fe412), and release
+1.0 from 9664fad.
 
-This is release 1.1 of Paysandu-SBT, revisions A0 and A1: the lanes of
-release 1.0 in a top die of 74,445 um2, 6.7% smaller, with every target of
-release 1.0 held. Both tops give `SIGNOFF PASS` (`top_r11`, `top_a1_r11`),
-and on the same layouts every own check passed: the A1 equivalence, the XOR of
-A1 against A0 (no difference below M1), floorplan and scan targets, spares,
-SLVT share, the four-state reset check and the scan shift simulation, flat
-timing with the lane budgets, and the clock trees. One
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-05fe412, with an empty build folder, rebuilt both levels of both revisions to
-the same layouts, gave `SIGNOFF PASS` under the release bars at all four
-configurations with the recorded figures, and passed every own check
-(`signoff: 13 passed, 0 failed`, `release_1_1` in
-[runs/runs.csv](runs/runs.csv), [runs/release_run.rst](runs/release_run.rst)).
-`make handoff` builds the views of both revisions (top LEF 399.6 x 186.3 um).
-[signoff/pending](signoff/pending) holds one row of the project's own, the
-workload at eight multipliers, which the design as built does not use (see
-below). Release 1.0 still rebuilds from commit 9664fad (its documents are at
-1c117e2).
-
-| figure | release 1.0 | release 1.1 |
+| figure | release 1.1 | release 1.2 |
 |---|---|---|
-| top die | 424.66 x 187.92 um, 79,801 um2 | 399.60 x 186.30 um, 74,445 um2 |
-| top's own area, share used by cells and memories | 20,158 um2, 33% | 14,802 um2, 45% |
-| lane channels | 5.18 um | 0.864 um |
-| top setup at SS, A0 and A1 | +27.8 ps, +19.7 ps | +23.1 ps, +21.9 ps |
-| top hold at FF | +15.3 ps | +15.5 ps |
-| static drop at the top, VDD and VSS | 0.78%, 0.75% | 0.86%, 0.87% |
-| spares, SLVT share at the top | 3.41%, 21.4% | 3.71%, 7.5% |
-| power on the workload | 166.5 mW | 166.4 mW |
-| flat timing, setup at SS and hold at FF | +27.8 ps, +13.0 ps | +23.1 ps, +13.0 ps |
+| power on the workload, block | 166.44 mW | 65.25 mW |
+| lane: total, internal, switching, leakage | 35.03, 29.49, 2.25, 0.69 mW | 14.22, 8.70, 2.23, 0.69 mW |
+| lane: clock tree, sequential, combinational, memories | 2.21, 4.02, 1.31, 27.49 mW | 2.09, 3.99, 1.38, 6.76 mW |
+| top's own cells and memories | 26.33 mW | 8.38 mW |
+| lane setup at SS, hold at FF (A0; A1) | +9.8, +10.2 ps; +9.4, +10.3 ps | +9.1, +11.6 ps; +6.1, +11.6 ps |
+| top setup at SS, hold at FF (A0) | +23.1, +15.5 ps | +31.7, +15.6 ps |
+| static drop, lane and top | 0.44%, 0.87% | 0.19%, 0.58% |
+| cells and cell area, lane | 32,084, 4,518 um2 | 31,973, 4,506 um2 |
+| cells and cell area, top | 24,160, 3,260 um2 | 27,343, 3,486 um2 |
+| clock skew and latency, lane and top | 19.2, 227 ps; 43.1, 404 ps | 24.3, 226 ps; 42.4, 389 ps |
 
-The area recovery, with a record of each floorplan tried
+The work of release 1.2, recorded in [runs/power.rst](runs/power.rst):
+
+- Each memory wrapper gates each clock pin by its port's enable, which also
+  stays on the memory pin, and asserts that every gated edge carries an
+  access. The bench's records, level packets and `cu16_cycles` (1196) are
+  unchanged. A gate held open changes only power and survives the sign-off
+  command's mutant run, as [tb/README.rst](tb/README.rst) lists with the
+  assertion that catches it.
+- The clock-tree stage takes the gates' clock inputs off the net while the
+  tree is built, hangs each gate one tree level above its nearest leaf
+  buffer's input and gives each memory pin a clock buffer of its own. Hung
+  at the leaf's input, the memory pins came 40 ps late, set the lane view's
+  insertion delay and left the top's registers 82 ps later than in release
+  1.1, so flat timing failed.
+- The top's repair holds each lane input to its share of the period, which
+  the lanes' views do not show the top ([doc/constraints.rst](doc/constraints.rst)).
+- Broadcast registers in the middle of the spine gained 52 ps at lane 3's
+  pins at placement but overflowed global routing, and were dropped.
+
+The area recovery of release 1.1, with a record of each floorplan tried
 ([runs/top_area.rst](runs/top_area.rst)):
 
 - The outline is derived from the top's contents in the specification's
@@ -152,8 +163,9 @@ Open, in [signoff/pending](signoff/pending) or below:
 - At eight multipliers the 16x16 CU takes 692 cycles (`make bench-8`), over
   the 640 of the plan; the design runs at four, where the locked goal's
   scaled figure is 598 ([runs/eight_multipliers.rst](runs/eight_multipliers.rst)).
-- Margins are thin: the lane meets setup by 9.8 ps at SS, and the least lane
-  budget slack in flat timing is 24.3 ps.
+- Margins are thin: the lane meets setup by 9.1 ps at SS (6.1 ps in A1).
+- The whole release run of release 1.2 from a clean checkout has not been
+  run. The power figures per corner rest on typical-only memory views.
 
 ## Using the repository
 
