@@ -194,3 +194,39 @@ memory outputs at least 233 ps, and the memory inputs at least 18.8 ps of hold
 at FF (``flow/memory_clocks.tcl`` on the layout's extraction). Revision A1
 found its spares on the new lane: 56 nets rerouted, no cell added, removed or
 moved, and the lambda register keeps 310 ps of setup slack at SS.
+
+The top
+-------
+
+The top of g4 signed off (``top_s12``) with the lanes of ``lane_s12``, and
+revision A1 on it (``top_a1_s12``), both with the power goals:
+
+==========================================  ===============  ===============
+top, sign-off                               release 1.1      release 1.2
+==========================================  ===============  ===============
+power on the workload, lanes included       166.44 mW        65.25 mW
+top's own cells and memories                26.33 mW         8.38 mW
+A1 power                                    166.11 mW        64.38 mW
+setup at SS, hold at FF (A0)                +23.1, +15.5 ps  +31.7, +15.6 ps
+setup at SS, hold at FF (A1)                +21.9, +15.5 ps  +31.7, +15.6 ps
+static drop, worst rail                     0.87%            0.58%
+cells, cell area                            24,160, 3,260    27,343, 3,486
+clock skew, latency, slew                   43.1, 404, 26.1  42.4, 389, 33.9
+flat setup, hold, least budget slack        +23.1, +13.0,    +30.2, +12.5,
+                                            24.3 ps          18.1 ps
+power per corner SS, TT, FF                                  59.6, 65.2, 75.4
+==========================================  ===============  ===============
+
+The top's memory gates hang one level above the nearest leaf buffer's input
+like the lane's; their memory pins arrive -28 to +7 ps from the top's
+registers at SS, and the gates keep at least 61 ps of enable slack
+(``u_cub0``). The top has 3,183 more cells than in release 1.1, mostly hold
+buffers, and its spares are 3.47% of its cell area. Revision A1 found its
+spares on the new top (40 nets rerouted, no cell changed), and the A1
+equivalence and the XOR (all 17 layers below M1 identical) passed on the
+layouts of commit 783a765.
+
+Not run: the whole release run from a clean checkout
+(``make signoff SIGNOFF_FLAGS=--release``), and any power figure on a
+compiled memory's model. The lane's sequential and clock-tree power were not
+worked on.

@@ -52,7 +52,7 @@ memory models and are estimates ([runs/power.rst](runs/power.rst)).
 | multipliers per engine | 8 planned, 4 to 12 accepted | 4, nearest the cell estimate | |
 | 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled; **692 measured at 8** (`make bench-8`, open) | |
 | power on the workload (release 1.2 goals) | lane at most 16 mW, block at most 80 mW | 14.22 mW (13.0, 14.2, 16.4 at SS, TT, FF) | 65.25 mW, lanes included |
-| flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +23.1 ps at SS, hold +13.0 ps at FF, every lane pin within its share; the least budget slack is 24.3 ps at `u_lane3/bc_data[30]` (72%), and the most use of a share 75.5% at `u_lane3/cand_ready` against 80% | |
+| flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +30.2 ps at SS, hold +12.5 ps at FF, every lane pin within its share; the least budget slack is 18.1 ps at `u_lane3/bc_data[182]` (72%), and the most use of a share 77.8% at `u_lane3/cand_ready` against 80% | |
 | verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s12`) | **SIGNOFF PASS** (`top_s12`) |
 
 Revision A1, on the same layouts with spares rewired:
