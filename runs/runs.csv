@@ -83,4 +83,4 @@ lane_a1_s12,sbt_lane_a1,signoff,31973,4505.9,58.9,6.1,0.0,11.6,0,0,signoff run -
 ci_r12,all,ci,,,,,,,,,make ci at commit bcccada in the working build: ci 12 passed 0 failed; mutants 28 of 30 with 1 equivalent
 top_s12,sbt_rdo,signoff,27343,3485.9,91.0,31.7,0.0,15.6,0,0,signoff run --record on the layout of commit 783a765 (RTL of 7df4e43); SIGNOFF PASS; 65.25 mW with the lanes; drop 0.58%
 top_a1_s12,sbt_rdo_a1,signoff,27343,3485.9,91.0,31.7,0.0,15.6,0,0,signoff run --record; SIGNOFF PASS; 40 nets rerouted; no cell changed; 64.38 mW
-own_r12,all,own checks,,,,30.2,0.0,12.5,,,on the layouts of commit 783a765 and the sign-off runs lane_s12 and top_s12: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 18.1 ps) and the lane clock report pass
+own_r12,all,own checks,,,,30.2,0.0,12.5,,,on the layouts of commit 783a765 and the sign-off runs lane_s12 and top_s12: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 18.1 ps) and both clock reports pass
