@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
-set ::clock_tree_built 1
+# clocks stay ideal before the tree is built
+set ::clock_tree_built [expr {![string match 3_* $::env(REPORT_STAGE)]}]
 load_stage $::env(REPORT_STAGE) {slow fast}
-if {[string match 4_* $::env(REPORT_STAGE)]} {
+if {[string match {[34]_*} $::env(REPORT_STAGE)]} {
   estimate_parasitics -placement
 } else {
   run_tool_step extraction
@@ -42,7 +43,9 @@ proc worst {paths} {
 # enable slack, and the worst paths out of and into each memory
 set flops_slow [mean_flop_arrival slow]
 set flops_fast [mean_flop_arrival fast]
-puts [format "flip-flops: mean clock arrival %.1f ps at SS, %.1f ps at FF" $flops_slow $flops_fast]
+if {$::clock_tree_built} {
+  puts [format "flip-flops: mean clock arrival %.1f ps at SS, %.1f ps at FF" $flops_slow $flops_fast]
+}
 puts [format "%-44s %8s %8s %8s %8s %8s %8s %8s" pin gate_ss pin_ss pin_ff enable out_ss in_ss in_ff]
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match $::env(MEMORY_MASTERS) [[$inst getMaster] getName]]} {
@@ -55,8 +58,8 @@ foreach inst [[block] getInsts] {
     }
     set name [$inst getName]/$mterm
     set pin [get_pins $name]
-    set pin_slow [expr {[get_property $pin arrival_max_rise] - $flops_slow}]
-    set pin_fast [expr {[get_property $pin arrival_min_rise] - $flops_fast}]
+    set pin_slow [format %.1f [expr {[get_property $pin arrival_max_rise] - $flops_slow}]]
+    set pin_fast [format %.1f [expr {[get_property $pin arrival_min_rise] - $flops_fast}]]
 
     # the gate, through the pin's buffer
     set gate_slow "-"
@@ -66,9 +69,13 @@ foreach inst [[block] getInsts] {
       if {![$driver isOutputSignal]} {
         continue
       }
+      # before the tree is built the gate drives the memory pin itself
+      set gates [list $driver]
       set buffer [$driver getInst]
-      set gated [[$buffer findITerm $::env(CTS_BUFFER_INPUT)] getNet]
-      foreach gate_pin [$gated getITerms] {
+      if {![string match $::env(CLOCK_GATE_PATTERN) [[$buffer getMaster] getName]]} {
+        set gates [[[$buffer findITerm $::env(CTS_BUFFER_INPUT)] getNet] getITerms]
+      }
+      foreach gate_pin $gates {
         set gate [$gate_pin getInst]
         if {[$gate_pin isOutputSignal] && [string match $::env(CLOCK_GATE_PATTERN) [[$gate getMaster] getName]]} {
           set clock [get_pins [$gate getName]/$::env(CLOCK_GATE_CLOCK)]
@@ -94,7 +101,13 @@ foreach inst [[block] getInsts] {
     set out_slow [worst [find_timing_paths -from $pin -path_delay max -corner slow]]
     set in_slow [worst [find_timing_paths -to $inputs -path_delay max -corner slow]]
     set in_fast [worst [find_timing_paths -to $inputs -path_delay min -corner fast]]
-    puts [format "%-44s %8s %8.1f %8.1f %8s %8s %8s %8s" $name $gate_slow $pin_slow $pin_fast $enable $out_slow $in_slow $in_fast]
+    # ideal clocks give no arrivals before the tree is built
+    if {!$::clock_tree_built} {
+      set gate_slow "-"
+      set pin_slow "-"
+      set pin_fast "-"
+    }
+    puts [format "%-44s %8s %8s %8s %8s %8s %8s %8s" $name $gate_slow $pin_slow $pin_fast $enable $out_slow $in_slow $in_fast]
   }
 }
 report_clock_skew -digits 1

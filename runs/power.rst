@@ -189,11 +189,16 @@ clock skew, latency, slew                   19.2, 227, 32.4  24.3, 226, 31.4
 power per corner SS, TT, FF                                  13.0, 14.2, 16.4
 ==========================================  ===============  ===============
 
-The routed lane's gates have at least 148 ps of enable slack at SS, the
-memory outputs at least 233 ps, and the memory inputs at least 18.8 ps of hold
-at FF (``flow/memory_clocks.tcl`` on the layout's extraction). Revision A1
-found its spares on the new lane: 56 nets rerouted, no cell added, removed or
-moved, and the lambda register keeps 310 ps of setup slack at SS.
+The routed lane's gates have at least 148 ps of enable slack at SS, the memory
+outputs at least 233 ps, and the memory inputs at least 18.8 ps of hold at FF
+(``flow/memory_clocks.tcl`` on the layout's extraction). At placement (the
+same script on ``3_2_place``), with ideal clocks, the least enable slack was
+246.1 ps (``u_store.u_res1``). It falls by about 100 ps to the routed figure
+because the gate hangs above the leaf buffers, so its clock pin is reached
+about 80 ps before the flip-flops' and the enable, launched from those
+flip-flops, has that much less time. Revision A1 found its spares on the new
+lane: 56 nets rerouted, no cell added, removed or moved, and the lambda
+register keeps 310 ps of setup slack at SS.
 
 The top
 -------
@@ -219,12 +224,13 @@ power per corner SS, TT, FF                                  59.6, 65.2, 75.4
 
 The top's memory gates hang one level above the nearest leaf buffer's input
 like the lane's; their memory pins arrive -28 to +7 ps from the top's
-registers at SS, and the gates keep at least 61 ps of enable slack
-(``u_cub0``). The top has 3,183 more cells than in release 1.1, mostly hold
-buffers, and its spares are 3.47% of its cell area. Revision A1 found its
-spares on the new top (40 nets rerouted, no cell changed), and the A1
-equivalence and the XOR (all 17 layers below M1 identical) passed on the
-layouts of commit 783a765.
+registers at SS, and the gates keep at least 61.3 ps of enable slack
+(``u_cub0``), against 271.6 ps at placement with ideal clocks. The gates'
+clock pins are reached 88 to 110 ps before the top's registers. The top has
+3,183 more cells than in release 1.1, mostly hold buffers, and its spares are
+3.47% of its cell area. Revision A1 found its spares on the new top (40 nets
+rerouted, no cell changed), and the A1 equivalence and the XOR (all 17 layers
+below M1 identical) passed on the layouts of commit 783a765.
 
 Not run: the whole release run from a clean checkout
 (``make signoff SIGNOFF_FLAGS=--release``), and any power figure on a
