@@ -66,7 +66,7 @@ $(B)/6_final.def $(B)/6_final.gds $(B)/6_final.v $(B)/6_final.spef: $(B)/6_final
 
 # the block's LEF and a timing view a corner, each corner in a session of its own
 $(B)/$(LEVEL).stamp: $(B)/6_final.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/abstract.tcl flow/common.tcl $(HOOKS),)
+	$(call stamp,$< $(SDC_FILE) $(BLOCK_VIEWS) flow/abstract.tcl flow/common.tcl $(HOOKS),)
 
 $(B)/$(LEVEL).lef: $(B)/$(LEVEL).stamp
 	@echo "abstract of $(LEVEL) A1"

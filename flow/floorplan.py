@@ -167,6 +167,20 @@ def lane_plan(ports, instances, sizes, report):
         height = snap(core_area / width, GRID_Y)
         rows = round(height / ROW)
         taps = rows * (math.ceil(width / tap_distance) + 2) * tap[0] * tap[1]
+
+    # a held outline replaces the derived one, and must not fall below the
+    # utilization that the derivation aims at
+    held = setting("DIE_AREA", "").split()
+    if held:
+        x0, y0, x1, y1 = (float(value) for value in held)
+        width = round(x1 - x0 - 2 * margin, 4)
+        height = round(y1 - y0 - 2 * margin, 4)
+        rows = round(height / ROW)
+        taps = rows * (math.ceil(width / tap_distance) + 2) * tap[0] * tap[1]
+        placed = cells + spares + repair + taps
+        if placed + macro_area < utilization * width * height:
+            sys.exit(f"floorplan.py: the held outline is {100 * (placed + macro_area) / (width * height):.2f}% "
+                     f"utilized, below {100 * utilization:.0f}%")
     die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
     core = (margin, margin, margin + width, margin + height)
 

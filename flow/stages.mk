@@ -20,7 +20,7 @@ export ADDITIONAL_LEFS = $(call macro_lef,$(MACROS)) $(foreach block,$(BLOCKS),$
 export ADDITIONAL_LIBS = $(call macro_lib,$(MACROS)) $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_slow.lib)
 HOOKS = $(wildcard tools/hooks/*.tcl)
 BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib \
-  $(BUILD)/$(block)/$(block)_fast.lib)
+  $(BUILD)/$(block)/$(block)_typical.lib $(BUILD)/$(block)/$(block)_fast.lib)
 BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
 export BUILD
 
@@ -38,7 +38,7 @@ abstract: $(B)/$(LEVEL).lef
 # settings that each stage reads
 SYNTH_SETTINGS = SOURCES SDC_FILE MACROS BLACKBOX KEEP_CELLS SYNTH_EFFORT SYNTH_LATE_DERATE SYNTH_UNIT_NAMES \
   KEPT_REGISTERS DONT_USE_CELLS SLOW_LIB_FILES
-FLOORPLAN_SETTINGS = BLOCKS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SPARE_SHARE \
+FLOORPLAN_SETTINGS = BLOCKS DIE_AREA CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SPARE_SHARE \
   REPAIR_SHARE TAP_DISTANCE ENGINE_CHANNEL MACRO_CHANNEL CHANNEL_DENSITY \
   MACRO_HALO PORT_DEPTH PIN_CORNER PIN_GROUP_GAP WEST_STRIP EAST_STRIP COLUMN_GAP \
   SPINE_HEIGHT LANE_CHANNEL UNIT_REGIONS BROADCAST_REGION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP_MAP
@@ -56,7 +56,11 @@ ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJ
 FINAL_SETTINGS = FILL_CELLS CELL_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH
 
 # the stamp of a stage holds its settings and the checksums of its inputs, and
-# is rewritten only when they change, so a stage reruns on content alone
+# is rewritten only when they change, so a stage reruns on content alone.
+# Every stage from placement on times the design, so the constraints and the
+# blocks' views are inputs of each: a view that changes the timing but not the
+# abstract leaves the floorplan's database as it was.
+STAGE_INPUTS = $(SDC_FILE) $(BLOCK_VIEWS)
 define stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
 	@{ printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); sha256sum $(1); } > $@.new
@@ -103,8 +107,8 @@ $(B)/2_2_grid.odb: $(B)/2_2_grid.stamp
 
 # global placement, spares and scan chains
 $(B)/3_1_gplace.stamp: $(B)/2_2_grid.odb FORCE
-	$(call stamp,$< flow/gplace.tcl flow/spares.py flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl \
-	  flow/common.tcl $(HOOKS),$(PLACE_SETTINGS))
+	$(call stamp,$< $(STAGE_INPUTS) flow/gplace.tcl flow/spares.py flow/spares.tcl flow/scan_stitch.tcl \
+	  flow/checks.tcl flow/common.tcl $(HOOKS),$(PLACE_SETTINGS))
 
 $(B)/3_1_gplace.odb: $(B)/3_1_gplace.stamp
 	@echo "global placement of $(LEVEL)"
@@ -113,7 +117,7 @@ $(B)/3_1_gplace.odb: $(B)/3_1_gplace.stamp
 
 # repair, detailed placement and timing
 $(B)/3_2_place.stamp: $(B)/3_1_gplace.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/checks.tcl flow/summary.tcl flow/common.tcl $(HOOKS),$(PLACE_SETTINGS))
+	$(call stamp,$< $(STAGE_INPUTS) flow/place.tcl flow/checks.tcl flow/summary.tcl flow/common.tcl $(HOOKS),$(PLACE_SETTINGS))
 
 $(B)/3_2_place.odb: $(B)/3_2_place.stamp
 	@echo "detailed placement of $(LEVEL)"
@@ -122,7 +126,7 @@ $(B)/3_2_place.odb: $(B)/3_2_place.stamp
 
 # clock tree, with setup and hold repair after it
 $(B)/4_cts.stamp: $(B)/3_2_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_paths.tcl flow/repair_modes.tcl flow/stage_report.tcl \
+	$(call stamp,$< $(STAGE_INPUTS) flow/cts.tcl flow/clock_paths.tcl flow/repair_modes.tcl flow/stage_report.tcl \
 	  flow/common.tcl $(HOOKS),$(CTS_SETTINGS))
 
 $(B)/4_cts.odb: $(B)/4_cts.stamp
@@ -132,7 +136,7 @@ $(B)/4_cts.odb: $(B)/4_cts.stamp
 
 # global route with repair, antennas and detailed route
 $(B)/5_route.stamp: $(B)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/macro_edges.tcl flow/repair_modes.tcl flow/vt_recovery.tcl flow/stage_report.tcl \
+	$(call stamp,$< $(STAGE_INPUTS) flow/route.tcl flow/macro_edges.tcl flow/repair_modes.tcl flow/vt_recovery.tcl flow/stage_report.tcl \
 	  flow/common.tcl $(HOOKS),$(ROUTE_SETTINGS))
 
 $(B)/5_route.odb: $(B)/5_route.stamp
@@ -142,7 +146,7 @@ $(B)/5_route.odb: $(B)/5_route.stamp
 
 # fill, final database, netlist, GDS and extracted timing
 $(B)/6_final.stamp: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(BLOCK_GDS) flow/final.tcl flow/stage_report.tcl flow/common.tcl $(HOOKS),$(FINAL_SETTINGS))
+	$(call stamp,$< $(STAGE_INPUTS) $(BLOCK_GDS) flow/final.tcl flow/stage_report.tcl flow/common.tcl $(HOOKS),$(FINAL_SETTINGS))
 
 $(B)/6_final.odb: $(B)/6_final.stamp
 	@echo "final layout of $(LEVEL)"
@@ -153,7 +157,7 @@ $(B)/6_final.def $(B)/6_final.gds $(B)/6_final.v: $(B)/6_final.odb
 
 # a block's abstract for the level above, its LEF and a timing view, from the routed block
 $(B)/$(LEVEL).stamp: $(B)/6_final.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/abstract.tcl flow/common.tcl $(HOOKS),)
+	$(call stamp,$< $(STAGE_INPUTS) flow/abstract.tcl flow/common.tcl $(HOOKS),)
 
 $(B)/$(LEVEL).lef: $(B)/$(LEVEL).stamp
 	@echo "abstract of $(LEVEL)"
