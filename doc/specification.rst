@@ -559,18 +559,19 @@ utilization counts standard cells with spares, taps, tree and repair buffers,
 and macros, over the core. The macros of a lane take 3,908 um2 (two 33.25 x
 46.8 um, two 8.36 x 33.6 um and one 8.36 x 28 um). The first outline, from
 about 3,900 um2 of cells, was 83.5 x 167 um. Releases 1.0 and 1.1 derived
-86.83 x 171.72 um (14,911 um2). The memory clock gates of release 1.2 add
-cell area, and the derived outline is one row pair taller, 86.83 x 172.26 um
-(14,958 um2), 57.1% utilized at placement. The outline of release 1.1 can be
-held instead (``DIE_AREA``, which the floorplan script refuses below 57%), but
-each lane built in it kept less setup margin at its input ports.
+86.83 x 171.72 um (14,911 um2), and the outline is held there
+(``DIE_AREA``), because the top's floorplan and the lane's pins are built
+around it. The floorplan script still derives an outline from the synthesized
+area and refuses a held one that would be less than 57% utilized. The memory
+clock gates of release 1.2 raise the derived outline by one row pair, and the
+held outline is 57.3% utilized at placement.
 
-The top's outline is derived from its contents around four such lanes of 86.83
-x 171.72 um (release 1.1). The lanes take 349.92 um of the width and 171.72 um
-of the height, so the top's own area is the two columns, the spine and the
-channels. Each part is sized as follows, with the cell areas of the placed top
-of release 1.0 (1,046 um2 in the west column, 1,360 um2 in the spine and 420
-um2 in the east column).
+The top's outline is derived from its contents around four such lanes of
+86.83 x 171.72 um. The lanes take 349.92 um of the width and 171.72 um of the
+height, so the top's own area is the two columns, the spine and the channels.
+Each part is sized as follows, with the cell areas of the placed top of
+release 1.0 (1,046 um2 in the west column, 1,360 um2 in the spine and 420 um2
+in the east column).
 
 .. list-table::
    :header-rows: 1
@@ -608,9 +609,8 @@ um2 in the east column).
      - horizontal routing: under ``u_lane3`` about 650 wires cross on M2, M4
        and M6, and what does not fit climbs to M6 over the lanes
 
-The die is then 399.60 x 186.30 um (74,445 um2), of which the top's own area is
-14,802 um2, about 45% of it taken by its cells and memories. With the taller
-lanes of release 1.2 the die is 399.60 x 186.84 um (74,661 um2). The lanes set
+The die is then 399.60 x 186.30 um (74,445 um2), of which the top's own area
+is 14,802 um2, about 45% of it taken by its cells and memories. The lanes set
 most of the outline, and of the top's own parts the west pin strip and the
 spine's routing set the rest. Of the other floorplans tried, one with an 8 um
 west strip and an 11 um spine did not route, and one with a 14 um spine, a 6 um

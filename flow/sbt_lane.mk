@@ -15,6 +15,9 @@ export SYNTH_UNIT_NAMES = 0
 # the outline holds the placed lane above 56% with a margin of a point, and the
 # clock tree and hold buffers that come later only raise it
 export CORE_UTILIZATION = 57
+# the outline of release 1.1, which the top's floorplan and the lane's pins are
+# built around; the synthesized area only has to keep it above the utilization
+export DIE_AREA = 0 0 86.832 171.72
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 1.08
 export SPARE_SHARE = 0.035
@@ -51,7 +54,10 @@ export MIN_CLOCK_LAYER = M3
 export CLOCK_RC_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW = 25
+# the tree builder holds back about 45 ps of its limit for routing; at 25 ps it
+# balanced this outline with three more levels (304 ps of latency), which the
+# port registers pay for in derate, while 40 ps keeps six or seven levels
+export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
