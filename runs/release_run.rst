@@ -125,3 +125,37 @@ moved-cell case failing as it must), floorplan, spares (3.55% lane, 3.71%
 top), SLVT share (10.5%, 7.5%), reset, scan, flat timing (setup +23.1 ps,
 least lane budget slack 24.3 ps at ``u_lane3/bc_data[30]``) and the clock
 trees (top skew 43.1 ps at SS).
+
+Release 1.2, first run, commit 9a1f592
+--------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+9a1f592, with an empty build folder, rebuilt both levels of both revisions in
+17 minutes. The lane's layouts and views were byte for byte those of the
+working build, which ``lane_s12`` had signed off, but the top's were not:
+its databases equalled the working build's up to the power grid and differed
+from global placement on, and the routed top had 25,848 cells where
+``top_s12`` had 27,343. The run was stopped while the lanes signed off,
+because the top's record check would have failed on its cell area (3,356.5
+against 3,485.9 um2, more than 2%).
+
+Both global placements read the same stamp, and their logs part at the first
+timing-driven step::
+
+    [INFO GPL-0107] Timing-driven: repair_design delta area: 158.266 um^2 (+6064.25%)   working build
+    [INFO GPL-0107] Timing-driven: repair_design delta area: 158.062 um^2 (+6056.42%)   clean build
+
+The working build's top had been placed while the lanes' views were those of
+the first gated lane (g1 in ``runs/power.rst``). When the lanes were rebuilt,
+their LEF came out unchanged, so the top's floorplan reran into a database
+equal to the old one, and global placement and detailed placement, whose
+stamps held neither the constraints nor the lanes' timing views, stayed. The
+stages from placement on now take the constraints and the blocks' views as
+inputs of their stamps, and a clean build of the next commit gave the same
+top as this run.
+
+The same comparison showed that the lane of release 1.2 was one row pair
+taller than release 1.1's (86.83 x 172.26 um), which the documents had not
+said. Release 1.2 holds the outline of release 1.1 again
+(``runs/lane_outline.rst``), so both levels were rebuilt and signed off anew
+before the release run was repeated.

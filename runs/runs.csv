@@ -84,3 +84,7 @@ ci_r12,all,ci,,,,,,,,,make ci at commit bcccada in the working build: ci 12 pass
 top_s12,sbt_rdo,signoff,27343,3485.9,91.0,31.7,0.0,15.6,0,0,signoff run --record on the layout of commit 783a765 (RTL of 7df4e43); SIGNOFF PASS; 65.25 mW with the lanes; drop 0.58%
 top_a1_s12,sbt_rdo_a1,signoff,27343,3485.9,91.0,31.7,0.0,15.6,0,0,signoff run --record; SIGNOFF PASS; 40 nets rerouted; no cell changed; 64.38 mW
 own_r12,all,own checks,,,,30.2,0.0,12.5,,,on the layouts of commit 783a765 and the sign-off runs lane_s12 and top_s12: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 18.1 ps) and both clock reports pass
+release_1_2_try1,all,layout,,,,,,,,,make signoff SIGNOFF_FLAGS=--release from a clean clone of 9a1f592; stopped during the lanes' sign-off: the top's layout differed from the working build from global placement on (25848 against 27343 cells); stamps lacked the constraints and the lanes' views; the lane was one row pair taller than release 1.1's
+outline_h1,sbt_lane,signoff timing,32545,4555.8,59.4,1.0,0.0,8.0,,0,outline of release 1.1 held; tree skew limit 25 ps: 9 to 10 levels and 304 to 310 ps of latency; signoff run --only parasitics slack clocks
+outline_v2,sbt_lane,signoff timing,32642,4547.9,59.4,5.8,0.0,10.5,,0,outline held; leaf clusters of 30 um: 8 to 9 levels and 264 to 279 ps; signoff run --only parasitics slack clocks
+outline_v1,sbt_lane,signoff timing,32222,4513.4,59.1,7.3,0.0,12.4,,0,outline held; tree skew limit 40 ps: 6 to 7 levels and 258 to 272 ps; signoff run --only parasitics slack clocks; kept
