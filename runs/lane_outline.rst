@@ -22,12 +22,9 @@ judged by sign-off's timing checks alone (``signoff run --only
 parasitics,slack,clocks``), against the taller lane of ``lane_s12``.
 
 **Held outline, tree as before (h1).** The tree builder, with its skew limit
-of 25 ps, reported::
-
-    [INFO CTS-0911] The tree is balanced: 46 ps are kept back for what cells, legalizing
-    and routing may add ... which takes up the limit of 25 ps. A limit of about 55 ps leaves room.
-    [INFO CTS-0102]  Path depth 9 - 10
-    [INFO CTS-0901]  Latency 304.2 - 310.2 ps, skew 5.9 ps
+of 25 ps, kept 46 ps back for what legalizing and routing may add, found
+that this took up the limit, and balanced the tree to a skew of 5.9 ps with
+nine or ten levels and 304 to 310 ps of latency.
 
 The taller lane's tree had six or seven levels and 245 to 255 ps. Every lane
 input is timed from the mean clock arrival, late derated, to its port

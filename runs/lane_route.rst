@@ -10,18 +10,15 @@ run.
 Memory pins on M4
 -----------------
 
-The first detailed route stopped before routing (``DRT-0073``) with 1,462
-memory pins without an access point. The floorplan placed the memories
+The first detailed route stopped before routing, with 1,462 memory pins
+without an access point. The floorplan placed the memories
 with ``place_macro -exact``, which kept their M4 pins off the M4 tracks.
 Without ``-exact`` the memories land on the track grid, a shift of under
 48 nm.
 
 The next routes left 17 to 34 violations, all at the pin edges of the
-memories::
-
-  violation type: Short
-    srcs: net:VDD net:net1464
-    bbox = (56.2080, 145.9680) - (56.2330, 145.9920) on Layer M4
+memories. One was a short between ``VDD`` and ``net1464`` on M4 at
+(56.21, 145.97) um.
 
 ``net1464`` drives ``wdata_in[0]``, ``[16]``, ``[32]`` and ``[48]`` of
 ``u_trp0``. These pins lie in line with the memory's M4 supply stripes,

@@ -140,10 +140,8 @@ because the top's record check would have failed on its cell area (3,356.5
 against 3,485.9 um2, more than 2%).
 
 Both global placements read the same stamp, and their logs part at the first
-timing-driven step::
-
-    [INFO GPL-0107] Timing-driven: repair_design delta area: 158.266 um^2 (+6064.25%)   working build
-    [INFO GPL-0107] Timing-driven: repair_design delta area: 158.062 um^2 (+6056.42%)   clean build
+timing-driven repair, which added 158.27 um2 of buffers in the working build
+and 158.06 um2 in the clean build.
 
 The working build's top had been placed while the lanes' views were those of
 the first gated lane (g1 in ``runs/power.rst``). When the lanes were rebuilt,

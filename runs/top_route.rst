@@ -19,10 +19,8 @@ Crosstalk buffers on global routes
 ----------------------------------
 
 The first complete route missed by 195 ps on extracted wires. The repair on
-global routes had put 4,034 buffers into the top::
-
-  [INFO RSZ-9972] Found 3167 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 4034 buffers in 3982 nets.
+global routes had put 4,034 buffers into the top, on 3,982 nets, after
+finding 3,167 nets into or over the lanes that it took to need sharper edges.
 
 Setup on the routes' estimates went from -201 ps before that repair to
 -374 ps after it. These are cures against crosstalk, which sign-off does not
@@ -94,7 +92,7 @@ top grid over the lanes                       VDD (%)   VSS (%)   WNS (ps)
 ============================================  ========  ========  ========
 
 The first row is sign-off's own figure, the others the copy's. The second
-grid overflowed the spine in global routing (``GRT-0116``). The third took
+grid overflowed the spine in global routing. The third took
 M6 tracks from the routes that cross the lanes, and missed by 24 ps with four
 and two delay buffers and by 83 and 93 ps with fewer. The worst VDD drop of
 the last layout is at ``u_ofifo1`` (0.88%), which the grid change did not
