@@ -60,7 +60,11 @@ export MIN_CLOCK_LAYER = M4
 export CLOCK_RC_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW = 25
+# the tree builder holds back about 56 ps of its limit for routing; at 25 ps
+# the top's tree ran to 412 ps and clocked the lanes 25 to 49 ps before the
+# top's flip-flops, which broke the lane input budgets and the port spread in
+# flat timing, while 66 ps gives 375 ps and lanes 16 to 29 ps early
+export CTS_MAX_SKEW = 66
 export CTS_MAX_SLEW = 50
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
