@@ -88,3 +88,11 @@ release_1_2_try1,all,layout,,,,,,,,,make signoff SIGNOFF_FLAGS=--release from a 
 outline_h1,sbt_lane,signoff timing,32545,4555.8,59.4,1.0,0.0,8.0,,0,outline of release 1.1 held; tree skew limit 25 ps: 9 to 10 levels and 304 to 310 ps of latency; signoff run --only parasitics slack clocks
 outline_v2,sbt_lane,signoff timing,32642,4547.9,59.4,5.8,0.0,10.5,,0,outline held; leaf clusters of 30 um: 8 to 9 levels and 264 to 279 ps; signoff run --only parasitics slack clocks
 outline_v1,sbt_lane,signoff timing,32222,4513.4,59.1,7.3,0.0,12.4,,0,outline held; tree skew limit 40 ps: 6 to 7 levels and 258 to 272 ps; signoff run --only parasitics slack clocks; kept
+lane_s13,sbt_lane,signoff,32222,4513.4,59.1,7.3,0.0,12.4,0,0,signoff run --record on the layout of commit 1d77e25 (lane outline of release 1.1 held); SIGNOFF PASS; 13.99 mW; drop 0.10%
+lane_a1_s13,sbt_lane_a1,signoff,32222,4513.4,59.1,4.2,0.0,12.5,0,0,signoff run --record; SIGNOFF PASS; 56 nets rerouted; no cell changed; 13.80 mW
+top_s13,sbt_rdo,signoff,27311,3442.3,91.0,19.3,0.0,15.3,0,0,signoff run --record on the layout of commit 1d77e25; SIGNOFF PASS; 64.36 mW with the lanes; drop 0.34%; tree skew limit 25 ps
+top_a1_s13,sbt_rdo_a1,signoff,27311,3442.3,91.0,19.0,0.0,15.3,0,0,signoff run --record; SIGNOFF PASS; 40 nets rerouted; no cell changed; 63.51 mW
+own_r13,all,own checks,,,,19.7,0.0,12.4,,,on the layouts of commit 1d77e25: a1-equivalence; XOR; floorplan; spares; SLVT; reset and scan pass; flat timing fails (lane budget -18.7 ps at u_lane3/bc_data[96]) and the top's clock report fails (port spread 60.3 ps against 44.4 ps)
+top_tree_66,sbt_rdo,signoff timing,26453,3403.9,90.9,29.9,0.0,15.0,,0,tree skew limit 66 ps; signoff run --only parasitics slack clocks; flat passes (budget slack 11.5 ps; port spread 39.8 ps); kept
+top_margin_100,sbt_rdo,signoff timing,26974,3422.5,,23.0,0.0,11.7,,0,lane input repair margin 100 ps with skew limit 25 ps; flat budgets fail (-24.7 ps at u_lane2/rst_n); port spread 78.9 ps
+top_tree_66_margin_100,sbt_rdo,signoff timing,26748,3406.4,,6.1,0.0,14.0,,0,skew limit 66 ps and repair margin 100 ps; flat passes (budget slack 13.8 ps; port spread 35.9 ps); setup 23.8 ps lower than the limit alone
