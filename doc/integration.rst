@@ -212,8 +212,8 @@ fakeregfile. The block's power on the workload comes from the sign-off run of
 the top, whose figure includes the lanes.
 
 The workload power of each level at each corner below comes from
-``scripts/power_corners.py`` on the sign-off runs ``lane_s12`` and
-``top_s12``, with the activity and extraction of those runs, and the block
+``scripts/power_corners.py`` on the sign-off runs ``lane_s13`` and
+``top_s14``, with the activity and extraction of those runs, and the block
 counts the four lanes. Its typical figures equal the sign-off command's
 within 0.01 mW. The memories have typical views only, so their share is the same at
 every corner. Every figure is an estimate on the abstract memory models,
@@ -223,9 +223,9 @@ enabled clock pin, where a compiled memory would charge less.
 ======  ===============  ===============
 corner  lane (mW)        block (mW)
 ======  ===============  ===============
-SS      12.99            59.61
-TT      14.22            65.24
-FF      16.41            75.37
+SS      12.80            58.76
+TT      13.99            64.19
+FF      16.10            73.93
 ======  ===============  ===============
 
 Hand-off views

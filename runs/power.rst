@@ -142,18 +142,19 @@ Release 1.1 had 400.2 ps at the top's registers and 24,160 cells at the top.
 The lane
 --------
 
-Lane, sign-off runs ``release_1_1`` and ``lane_s12``, in mW:
+Lane, sign-off runs ``release_1_1`` and ``lane_s13`` (the lane of release
+1.2 in the outline of release 1.1), in mW:
 
 =============  ===========  ===========
 class          release 1.1  release 1.2
 =============  ===========  ===========
-power          35.03        14.22
-internal       29.49        8.70
-switching      2.25         2.23
+power          35.03        13.99
+internal       29.49        8.54
+switching      2.25         2.17
 leakage        0.69         0.69
-clock          2.21         2.09
+clock          2.21         1.87
 sequential     4.02         3.99
-combinational  1.31         1.38
+combinational  1.31         1.37
 macro          27.49        6.76
 =============  ===========  ===========
 
@@ -175,64 +176,71 @@ memory                             release  clock pin  edges    enabled
                                             wclk       11.1%    11.1%
 =================================  =======  =========  =======  =======
 
-The lane's sequential (4.0 mW) and clock tree (2.1 mW) power stayed. They
-were not worked on, since the goal was met without them.
+The lane's sequential power (4.0 mW) stayed. It was not worked on, since the
+goal was met without it. The clock tree's fell from 2.2 to 1.9 mW, because
+the held outline's tree has fewer levels with the skew limit of 40 ps
+(``runs/lane_outline.rst``).
 
 ==========================================  ===============  ===============
 lane, sign-off                              release 1.1      release 1.2
 ==========================================  ===============  ===============
-setup at SS, hold at FF                     +9.8, +10.2 ps   +9.1, +11.6 ps
-A1 setup at SS, hold at FF                  +9.4, +10.3 ps   +6.1, +11.6 ps
-static drop, worst rail                     0.44%            0.19%
-cells, cell area                            32,084, 4,518    31,973, 4,506
-clock skew, latency, slew                   19.2, 227, 32.4  24.3, 226, 31.4
-power per corner SS, TT, FF                                  13.0, 14.2, 16.4
+setup at SS, hold at FF                     +9.8, +10.2 ps   +7.3, +12.4 ps
+A1 setup at SS, hold at FF                  +9.4, +10.3 ps   +4.2, +12.5 ps
+static drop, worst rail                     0.44%            0.10%
+cells, cell area                            32,084, 4,518    32,222, 4,513
+clock skew, latency, slew                   19.2, 227, 32.4  SKEW_LANE
+power per corner SS, TT, FF                                  12.8, 14.0, 16.1
 ==========================================  ===============  ===============
 
-The routed lane's gates have at least 148 ps of enable slack at SS, the memory
-outputs at least 233 ps, and the memory inputs at least 18.8 ps of hold at FF
-(``flow/memory_clocks.tcl`` on the layout's extraction). At placement (the
-same script on ``3_2_place``), with ideal clocks, the least enable slack was
-246.1 ps (``u_store.u_res1``). It falls by about 100 ps to the routed figure
-because the gate hangs above the leaf buffers, so its clock pin is reached
-about 80 ps before the flip-flops' and the enable, launched from those
-flip-flops, has that much less time. Revision A1 found its spares on the new
+The routed lane's gates have at least 101.4 ps of enable slack at SS
+(``u_store.u_res1``), the memory outputs at least 218.6 ps, and the memory
+inputs at least 20.0 ps of hold at FF (``flow/memory_clocks.tcl`` on the
+layout's extraction). At placement (the same script on ``3_2_place``), with
+ideal clocks, the least enable slack was 244.8 ps (``u_store.u_res1``). It
+falls by about 140 ps to the routed figure because the gate hangs above the
+leaf buffers, so its clock pin is reached 66 to 88 ps before the flip-flops'
+at SS and the enable, launched from those flip-flops, has that much less
+time, with the tree's skew on top. Revision A1 found its spares on the new
 lane: 56 nets rerouted, no cell added, removed or moved, and the lambda
-register keeps 310 ps of setup slack at SS.
+register keeps 316.6 ps of setup slack at SS (349.0 ps in A0).
 
 The top
 -------
 
-The top of g4 signed off (``top_s12``) with the lanes of ``lane_s12``, and
-revision A1 on it (``top_a1_s12``), both with the power goals:
+The top of g4 was rebuilt around the lanes of the held outline, with the
+tree of ``runs/top_tree.rst``, and signed off (``top_s14``) with the lanes of
+``lane_s13``, and revision A1 on it (``top_a1_s14``), both with the power
+goals. The earlier signed-off top of release 1.2 (``top_s12``, 65.25 mW) was
+not reproducible from a clean build (``runs/release_run.rst``), and its
+figures are replaced here.
 
 ==========================================  ===============  ===============
 top, sign-off                               release 1.1      release 1.2
 ==========================================  ===============  ===============
-power on the workload, lanes included       166.44 mW        65.25 mW
-top's own cells and memories                26.33 mW         8.38 mW
-A1 power                                    166.11 mW        64.38 mW
-setup at SS, hold at FF (A0)                +23.1, +15.5 ps  +31.7, +15.6 ps
-setup at SS, hold at FF (A1)                +21.9, +15.5 ps  +31.7, +15.6 ps
-static drop, worst rail                     0.87%            0.58%
-cells, cell area                            24,160, 3,260    27,343, 3,486
-clock skew, latency, slew                   43.1, 404, 26.1  42.4, 389, 33.9
-flat setup, hold, least budget slack        +23.1, +13.0,    +30.2, +12.5,
-                                            24.3 ps          18.1 ps
-power per corner SS, TT, FF                                  59.6, 65.2, 75.4
+power on the workload, lanes included       166.44 mW        64.20 mW
+top's own cells and memories                26.33 mW         8.24 mW
+A1 power                                    166.11 mW        63.35 mW
+setup at SS, hold at FF (A0)                +23.1, +15.5 ps  +29.9, +15.0 ps
+setup at SS, hold at FF (A1)                +21.9, +15.5 ps  +29.1, +15.0 ps
+static drop, worst rail                     0.87%            0.32%
+cells, cell area                            24,160, 3,260    26,453, 3,404
+clock skew, insertion, slew                 43.1, 404, 26.1  46.9, 384, 35.6
+flat setup, hold, least budget slack        +23.1, +13.0,    +19.7, +12.4,
+                                            24.3 ps          11.5 ps
+power per corner SS, TT, FF                                  58.8, 64.2, 73.9
 ==========================================  ===============  ===============
 
-The top's memory gates hang one level above the nearest leaf buffer's input
-like the lane's; their memory pins arrive -28 to +7 ps from the top's
-registers at SS, and the gates keep at least 61.3 ps of enable slack
-(``u_cub0``), against 271.6 ps at placement with ideal clocks. The gates'
-clock pins are reached 88 to 110 ps before the top's registers. The top has
-3,183 more cells than in release 1.1, mostly hold buffers, and its spares are
-3.47% of its cell area. Revision A1 found its spares on the new top (40 nets
+Of the top's own 8.24 mW, its four memories take 0.92 mW, its clock tree
+1.66 mW and its sequential cells 2.63 mW. The top's memory gates hang one
+level above the nearest leaf buffer's input like the lane's. Their memory
+pins arrive -3 to +8 ps from the top's registers at SS and the gates' clock
+pins 75 to 82 ps before them, and the gates keep at least 125.9 ps of enable
+slack (``u_cub0``), against 214.7 ps at placement with ideal clocks. The
+memory inputs keep at least 21.8 ps of hold at FF. The top has 2,293 more
+cells than in release 1.1, mostly hold buffers, and its spares are 3.56% of
+its cell area. Revision A1 found its spares on the new top (40 nets
 rerouted, no cell changed), and the A1 equivalence and the XOR (all 17 layers
-below M1 identical) passed on the layouts of commit 783a765.
+below M1 identical) passed on the layouts of commit b800874.
 
-Not run: the whole release run from a clean checkout
-(``make signoff SIGNOFF_FLAGS=--release``), and any power figure on a
-compiled memory's model. The lane's sequential and clock-tree power were not
-worked on.
+Not run: any power figure on a compiled memory's model. The lane's
+sequential power was not worked on.

@@ -96,3 +96,6 @@ own_r13,all,own checks,,,,19.7,0.0,12.4,,,on the layouts of commit 1d77e25: a1-e
 top_tree_66,sbt_rdo,signoff timing,26453,3403.9,90.9,29.9,0.0,15.0,,0,tree skew limit 66 ps; signoff run --only parasitics slack clocks; flat passes (budget slack 11.5 ps; port spread 39.8 ps); kept
 top_margin_100,sbt_rdo,signoff timing,26974,3422.5,,23.0,0.0,11.7,,0,lane input repair margin 100 ps with skew limit 25 ps; flat budgets fail (-24.7 ps at u_lane2/rst_n); port spread 78.9 ps
 top_tree_66_margin_100,sbt_rdo,signoff timing,26748,3406.4,,6.1,0.0,14.0,,0,skew limit 66 ps and repair margin 100 ps; flat passes (budget slack 13.8 ps; port spread 35.9 ps); setup 23.8 ps lower than the limit alone
+top_s14,sbt_rdo,signoff,26453,3403.9,90.9,29.9,0.0,15.0,0,0,signoff run --record on the layout of commit b800874 (top tree skew limit 66 ps; lanes of lane_s13); SIGNOFF PASS; 64.20 mW with the lanes; drop 0.32%
+top_a1_s14,sbt_rdo_a1,signoff,26453,3403.9,90.9,29.1,0.0,15.0,0,0,signoff run --record; SIGNOFF PASS; 40 nets rerouted; no cell changed; 63.35 mW
+own_r14,all,own checks,,,,19.7,0.0,12.4,,,on the layouts of commit b800874 and the sign-off runs lane_s13 and top_s14: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 11.5 ps at u_lane3/bc_data[101]) and both clock reports (top port spread 39.8 ps) pass
