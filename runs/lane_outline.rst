@@ -58,5 +58,7 @@ hold at FF, sign-off                  +11.6 ps      +8.0 ps       +10.5 ps      
 ====================================  ============  ============  ============  ============
 
 The held outline costs about 2 ps of the lane's setup margin against the
-taller one. The whole sign-off of the held lane and of the top built around
-it is in ``runs/signoff.csv`` and the README.
+taller one. The held lane was rebuilt at commit 1d77e25 and signed off whole
+with ``--record`` as ``lane_s13`` (setup +7.3 ps, hold +12.4 ps, 13.99 mW,
+drop 0.10%) and ``lane_a1_s13`` (setup +4.2 ps). The top built around it
+needed a tree of its own (``runs/top_tree.rst``).
