@@ -188,7 +188,7 @@ setup at SS, hold at FF                     +9.8, +10.2 ps   +7.3, +12.4 ps
 A1 setup at SS, hold at FF                  +9.4, +10.3 ps   +4.2, +12.5 ps
 static drop, worst rail                     0.44%            0.10%
 cells, cell area                            32,084, 4,518    32,222, 4,513
-clock skew, latency, slew                   19.2, 227, 32.4  SKEW_LANE
+clock skew, insertion, slew                 19.2, 227, 32.4  26.7, 242, 33.8
 power per corner SS, TT, FF                                  12.8, 14.0, 16.1
 ==========================================  ===============  ===============
 

@@ -157,3 +157,29 @@ taller than release 1.1's (86.83 x 172.26 um), which the documents had not
 said. Release 1.2 holds the outline of release 1.1 again
 (``runs/lane_outline.rst``), so both levels were rebuilt and signed off anew
 before the release run was repeated.
+
+Release 1.2, commit 61361af
+---------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+61361af, with ``build`` linked to a new empty folder, rebuilt both levels of
+both revisions in 9 minutes and ended after 79 minutes with ``signoff: 13
+passed, 0 failed``. Its layouts and the lane's views are byte for byte those
+of the working build that ``lane_s13`` and ``top_s14`` signed off (lane and
+top DEF of both revisions, lane GDS and slow view). Every sign-off run
+applied the release bars::
+
+  SIGNOFF PASS sbt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sbt_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS sbt_rdo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sbt_rdo_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` and
+passed (lane setup +7.3 and +4.2 ps, top +29.9 and +29.1 ps, hold +12.4 and
++15.0 ps, 13.99 and 64.20 mW, top die 74,445 um2). The power goals of both
+revisions passed. The own checks passed with the figures of the working
+build: A1 equivalence, XOR (17 layers below M1 identical at both levels, and
+the moved-cell case failing as it must), floorplan, spares (3.55% lane, 3.56%
+top), SLVT share (10.4%, 8.2%), reset, scan, flat timing (setup +19.7 ps,
+hold +12.4 ps, least lane budget slack 11.5 ps at ``u_lane3/bc_data[101]``)
+and the clock trees (top port spread 39.8 ps against 44.4 ps).

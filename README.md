@@ -11,7 +11,7 @@ full-block cost, sends a 64-bit result record and streams the levels and the
 reconstructed residual of the winner. The design holds 24 SRAMs (five in each
 lane and four at the top). Release 1.2 gates every memory clock pin by its
 own port's enable, which cuts the workload power from 166.4 mW to about
-65 mW, an estimate on the abstract memory models ([runs/power.rst](runs/power.rst)).
+64 mW, an estimate on the abstract memory models ([runs/power.rst](runs/power.rst)).
 
 <img src="doc/sbt_rdo.png" width="600" alt="routed sbt_rdo: CU buffers in the west column, four lanes in a row on the spine, output memories in the east column">
 
@@ -25,77 +25,90 @@ foot of the east column. [doc/sbt_lane.png](doc/sbt_lane.png) shows a lane.
 Revision A0 is the RTL frozen at commit 2307e40, with lane assertions added
 after freeze (review finding K3) and, for release 1.2, a clock gate on every
 memory clock pin inside the memory wrappers. Revision A1 adds the two
-metal-only changes of `eco/`. The figures below come from `lane_s12`,
-`lane_a1_s12`, `top_s12` and `top_a1_s12`: `signoff run --record` on the
-layouts of commit 783a765 (RTL of 7df4e43, whose last change adds assertion
-lines only, with byte-identical netlists), recorded in
-[runs/signoff.csv](runs/signoff.csv). Power figures rest on the abstract
-memory models and are estimates ([runs/power.rst](runs/power.rst)).
+metal-only changes of `eco/`. The figures below come from `lane_s13` and
+`lane_a1_s13` (`signoff run --record` on the lane layouts of commit 1d77e25)
+and `top_s14` and `top_a1_s14` (the same on the top layouts of commit
+b800874, whose lanes are byte-identical to 1d77e25's), recorded in
+[runs/signoff.csv](runs/signoff.csv), and from the own checks on those
+layouts. The release run of release 1.2 is described under State. Power
+figures rest on the abstract memory models and are estimates
+([runs/power.rst](runs/power.rst)).
 
-| target | required | lane A0 (`lane_s12`) | top A0 (`top_s12`) |
+| target | required | lane A0 (`lane_s13`) | top A0 (`top_s14`) |
 |---|---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +9.1 ps | +31.7 ps |
-| hold at FF, and at SS and TT | no negative slack | +11.6 ps | +15.6 ps |
-| scan shift, 100 MHz | no negative slack, chains whole | setup +3.76 ns; 8 chains pass the shift simulation | setup +5.06 ns; 36 chains pass the shift simulation |
+| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +7.3 ps | +29.9 ps |
+| hold at FF, and at SS and TT | no negative slack | +12.4 ps | +15.0 ps |
+| scan shift, 100 MHz | no negative slack, chains whole | setup +3.76 ns; 8 chains pass the shift simulation | setup +5.07 ns; 36 chains pass the shift simulation |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC; `sdc` passes | the same |
 | port budgets | 400, 355 and 445 ps at the top | per interface, 60% to 80% of the period outside ([doc/constraints.rst](doc/constraints.rst)) | in the SDC; `sdc` passes |
 | lanes in a row, channels | at most 10 um, no cells | | 0.864 um, no cells |
 | outline | lane at most 15,100 um2, top at most 80,800 um2; release 1.1: top at most 75,000 um2 | 86.83 x 171.72 um, 14,911 um2 | 399.60 x 186.30 um, 74,445 um2 |
-| utilization, spares included | 56% in each lane | 57.1% at placement, 58.9% routed | |
+| utilization, spares included | 56% in each lane | 57.3% at placement, 59.1% routed | |
 | layers | lanes M1-M5, top M1-M7 | routing check passes, top layer M5 | routing check passes, top layer M7 |
-| SLVT share | at most 28% | 10.6% | 8.3% |
-| static IR drop | 2% per rail, 1% at each level | 0.19% | 0.58% |
-| spares | 3% of cell area, 15 um reach in a lane | 3.56% of 4,505.9 um2 | 3.47% of 3,485.9 um2 |
-| clock tree | sign-off's ASAP7 limits | skew 24.3 ps, latency 226 ps, slew 31.4 ps | skew 42.4 ps, latency 389 ps, slew 33.9 ps |
+| SLVT share | at most 28% | 10.4% | 8.2% |
+| static IR drop | 2% per rail, 1% at each level | 0.10% | 0.32% |
+| spares | 3% of cell area, 15 um reach in a lane | 3.55% of 4,513.4 um2 | 3.56% of 3,403.9 um2 |
+| clock tree | sign-off's ASAP7 limits | skew 26.7 ps, mean insertion 242 ps at SS, slew 33.8 ps | skew 46.9 ps, mean insertion 384 ps at SS, slew 35.6 ps |
 | DRC, LVS, routing | no marker | 0 DRC, 0 router violations, LVS passes | 0 DRC, 0 router violations, LVS passes |
-| cells | about 26,000 a lane, 14,000 at the top | 26,377 after synthesis | 15,095 after synthesis |
+| cells | about 26,000 a lane, 14,000 at the top | 26,377 after synthesis | 15,096 after synthesis |
 | multipliers per engine | 8 planned, 4 to 12 accepted | 4, nearest the cell estimate | |
 | 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled; **692 measured at 8** (`make bench-8`, open) | |
-| power on the workload (release 1.2 goals) | lane at most 16 mW, block at most 80 mW | 14.22 mW (13.0, 14.2, 16.4 at SS, TT, FF) | 65.25 mW, lanes included |
-| flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +30.2 ps at SS, hold +12.5 ps at FF, every lane pin within its share; the least budget slack is 18.1 ps at `u_lane3/bc_data[182]` (72%), and the most use of a share 77.8% at `u_lane3/cand_ready` against 80% | |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s12`) | **SIGNOFF PASS** (`top_s12`) |
+| power on the workload (release 1.2 goals) | lane at most 16 mW, block at most 80 mW | 13.99 mW (12.8, 14.0, 16.1 at SS, TT, FF) | 64.20 mW, lanes included (58.8, 64.2, 73.9) |
+| flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +19.7 ps at SS, hold +12.4 ps at FF, every lane pin within its share; the least budget slack is 11.5 ps at `u_lane3/bc_data[101]` (72%), and the most use of a share 78.3% at `u_lane0/out_last` against 80% | |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s13`) | **SIGNOFF PASS** (`top_s14`) |
 
 Revision A1, on the same layouts with spares rewired:
 
-| target | required | lane A1 (`lane_a1_s12`) | top A1 (`top_a1_s12`) |
+| target | required | lane A1 (`lane_a1_s13`) | top A1 (`top_a1_s14`) |
 |---|---|---|---|
 | cells added, removed, moved, resized | none | 0, 0, 0, 0; 56 nets rerouted | 0, 0, 0, 0; 40 nets rerouted |
 | placement, base layers, clock tree, ports | frozen | 0 changes each (`frozen`) | 0 changes each (`frozen`) |
 | XOR against A0 below M1 | no difference | identical on all 17 layers; M2-M5 and V1-V4 changed | identical on all 17 layers; M2-M7 and V1-V6 changed |
-| setup at SS, hold at FF | no negative slack | +6.1 ps, +11.6 ps | +31.7 ps, +15.6 ps |
-| slack into the A1 registers at SS | 100 ps for the lane's change | lambda register: 309.9 ps in A0, 310.1 ps in A1 (flow) | record bit 63: repair keeps 60 ps for the A1 gates |
+| setup at SS, hold at FF | no negative slack | +4.2 ps, +12.5 ps | +29.1 ps, +15.0 ps |
+| slack into the A1 registers at SS | 100 ps for the lane's change | lambda register: 349.0 ps in A0, 316.6 ps in A1 (flow) | record bit 63: repair keeps 60 ps for the A1 gates |
 | equivalence | A1 netlist equal to the patched RTL | proved in two steps, through the synthesized patched RTL (`make a1-equivalence`), and by sign-off `equiv` | the same |
-| power on the workload | goals as A0 | 14.02 mW | 64.38 mW |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_a1_s12`) | **SIGNOFF PASS** (`top_a1_s12`) |
+| power on the workload | goals as A0 | 13.80 mW | 63.35 mW |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_a1_s13`) | **SIGNOFF PASS** (`top_a1_s14`) |
 
 ## State
 
 This is release 1.2 of Paysandu-SBT, revisions A0 and A1: the design of
 release 1.1 with a clock gate on every memory clock pin, enabled by its
-port's own enable (the specification's Clocking section). The workload power
-falls from 166.4 mW to 65.25 mW for the block and from 35.0 mW to 14.2 mW a
-lane, against goals of 80 mW and 16 mW that the sign-off configurations of
-both revisions now hold. These are estimates on the abstract memory models,
-whose Liberty charges a full access's clock energy on every edge, so the
-saving in silicon is smaller. All four configurations give `SIGNOFF PASS`
-with the power goals (`lane_s12`, `lane_a1_s12`, `top_s12`, `top_a1_s12`).
-The whole release run from a clean checkout (`make signoff
-SIGNOFF_FLAGS=--release`) has not been run for release 1.2. Release 1.1
-rebuilds from commit c0c3c82 (its release run was at 05fe412), and release
-1.0 from 9664fad.
+port's own enable (the specification's Clocking section), in the outlines of
+release 1.1. The workload power falls from 166.4 mW to 64.2 mW for the block
+and from 35.0 mW to 14.0 mW a lane, against goals of 80 mW and 16 mW that the
+sign-off configurations of both revisions hold. These are estimates on the
+abstract memory models, whose Liberty charges a full access's clock energy on
+every edge, so the saving in silicon is smaller. All four configurations
+give `SIGNOFF PASS` with the power goals (`lane_s13`, `lane_a1_s13`,
+`top_s14`, `top_a1_s14`), and every own check passes on the same layouts.
+One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit
+61361af with an empty build folder rebuilt both revisions and ended
+`signoff: 13 passed, 0 failed` after 79 minutes, with `SIGNOFF PASS` at all
+four configurations under the release bars, the record check passing and
+layouts byte-identical to the working build
+([runs/release_run.rst](runs/release_run.rst)). `make handoff` then built
+both revisions in that clone (LEF 399.6 x 186.3 um at the top, 86.832 x
+171.72 um a lane). Release 1.1 rebuilds from commit c0c3c82 (its release run
+was at 05fe412), and release 1.0 from 9664fad.
+
+An earlier set of release 1.2 figures (`lane_s12`, `top_s12`, 65.25 mW) came
+from a lane one row pair taller than release 1.1's and from a top that a
+clean build did not give, and is replaced
+([runs/release_run.rst](runs/release_run.rst), [runs/lane_outline.rst](runs/lane_outline.rst)).
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
-| power on the workload, block | 166.44 mW | 65.25 mW |
-| lane: total, internal, switching, leakage | 35.03, 29.49, 2.25, 0.69 mW | 14.22, 8.70, 2.23, 0.69 mW |
-| lane: clock tree, sequential, combinational, memories | 2.21, 4.02, 1.31, 27.49 mW | 2.09, 3.99, 1.38, 6.76 mW |
-| top's own cells and memories | 26.33 mW | 8.38 mW |
-| lane setup at SS, hold at FF (A0; A1) | +9.8, +10.2 ps; +9.4, +10.3 ps | +9.1, +11.6 ps; +6.1, +11.6 ps |
-| top setup at SS, hold at FF (A0) | +23.1, +15.5 ps | +31.7, +15.6 ps |
-| static drop, lane and top | 0.44%, 0.87% | 0.19%, 0.58% |
-| cells and cell area, lane | 32,084, 4,518 um2 | 31,973, 4,506 um2 |
-| cells and cell area, top | 24,160, 3,260 um2 | 27,343, 3,486 um2 |
-| clock skew and latency, lane and top | 19.2, 227 ps; 43.1, 404 ps | 24.3, 226 ps; 42.4, 389 ps |
+| power on the workload, block | 166.44 mW | 64.20 mW |
+| lane: total, internal, switching, leakage | 35.03, 29.49, 2.25, 0.69 mW | 13.99, 8.54, 2.17, 0.69 mW |
+| lane: clock tree, sequential, combinational, memories | 2.21, 4.02, 1.31, 27.49 mW | 1.87, 3.99, 1.37, 6.76 mW |
+| top's own cells and memories | 26.33 mW | 8.24 mW |
+| lane setup at SS, hold at FF (A0; A1) | +9.8, +10.2 ps; +9.4, +10.3 ps | +7.3, +12.4 ps; +4.2, +12.5 ps |
+| top setup at SS, hold at FF (A0; A1) | +23.1, +15.5 ps; +21.9, +15.5 ps | +29.9, +15.0 ps; +29.1, +15.0 ps |
+| static drop, lane and top | 0.44%, 0.87% | 0.10%, 0.32% |
+| cells and cell area, lane | 32,084, 4,518 um2 | 32,222, 4,513 um2 |
+| cells and cell area, top | 24,160, 3,260 um2 | 26,453, 3,404 um2 |
+| clock skew and mean insertion at SS, lane and top | 19.2, 227 ps; 43.1, 404 ps | 26.7, 242 ps; 46.9, 384 ps |
 
 The work of release 1.2, recorded in [runs/power.rst](runs/power.rst):
 
@@ -115,6 +128,17 @@ The work of release 1.2, recorded in [runs/power.rst](runs/power.rst):
   the lanes' views do not show the top ([doc/constraints.rst](doc/constraints.rst)).
 - Broadcast registers in the middle of the spine gained 52 ps at lane 3's
   pins at placement but overflowed global routing, and were dropped.
+- The lane keeps the outline of release 1.1, which the gates' cell area had
+  raised by one row pair, and its tree takes a skew limit of 40 ps, since at
+  25 ps the tree builder balanced the held outline with three more levels
+  ([runs/lane_outline.rst](runs/lane_outline.rst)).
+- The top's tree takes a skew limit of 66 ps. At 25 ps it clocked the lanes
+  up to 49 ps before the top's flip-flops, and flat timing failed a lane
+  input budget by 18.7 ps and the port spread by 15.9 ps
+  ([runs/top_tree.rst](runs/top_tree.rst)).
+- Every stage from placement on reruns when the constraints or the lanes'
+  timing views change; a clean build had given another top than the working
+  build ([runs/release_run.rst](runs/release_run.rst)).
 
 The area recovery of release 1.1, with a record of each floorplan tried
 ([runs/top_area.rst](runs/top_area.rst)):
@@ -163,9 +187,11 @@ Open, in [signoff/pending](signoff/pending) or below:
 - At eight multipliers the 16x16 CU takes 692 cycles (`make bench-8`), over
   the 640 of the plan; the design runs at four, where the locked goal's
   scaled figure is 598 ([runs/eight_multipliers.rst](runs/eight_multipliers.rst)).
-- Margins are thin: the lane meets setup by 9.1 ps at SS (6.1 ps in A1).
-- The whole release run of release 1.2 from a clean checkout has not been
-  run. The power figures per corner rest on typical-only memory views.
+- Margins are thin: the lane meets setup by 7.3 ps at SS (4.2 ps in A1),
+  through the select input `sel_data[0]`; the top's port spread keeps 4.6 ps
+  and the least lane budget 11.5 ps in flat timing.
+- The power figures per corner rest on typical-only memory views, and every
+  power figure on the abstract memory models.
 
 ## Using the repository
 
