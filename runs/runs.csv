@@ -100,3 +100,4 @@ top_s14,sbt_rdo,signoff,26453,3403.9,90.9,29.9,0.0,15.0,0,0,signoff run --record
 top_a1_s14,sbt_rdo_a1,signoff,26453,3403.9,90.9,29.1,0.0,15.0,0,0,signoff run --record; SIGNOFF PASS; 40 nets rerouted; no cell changed; 63.35 mW
 own_r14,all,own checks,,,,19.7,0.0,12.4,,,on the layouts of commit b800874 and the sign-off runs lane_s13 and top_s14: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 11.5 ps at u_lane3/bc_data[101]) and both clock reports (top port spread 39.8 ps) pass
 release_1_2,all,signoff,,,,,,,,,make signoff SIGNOFF_FLAGS=--release from a fresh clone of 61361af with an empty build folder: layouts in 9 minutes; signoff 13 passed 0 failed in 79 minutes; SIGNOFF PASS at sbt_lane sbt_lane_a1 sbt_rdo sbt_rdo_a1 with the record check; layouts byte-identical to the working build
+ci_r13,all,ci,,,,,,,,,bash .ci/run from a fresh clone of 8fc6808 with an empty HOME and an empty build folder on three CPUs: ci 12 passed 0 failed in about 18 minutes
