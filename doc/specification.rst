@@ -64,7 +64,7 @@ N     a[1..N]
 4     29 55 74 84
 8     17 32 46 60 71 78 85 86
 16    8 17 25 33 40 48 55 62 68 73 77 81 85 87 88 88
-32    4 9 13 17 21 26 30 34 38 42 45 50 53 56 60 63 66 68 72 74 77 78 80 82 84 85 86 88 88 89 90 90
+32    4 9 13 17 21 26 30 34 38 42 46 50 53 56 60 63 66 68 72 74 77 78 80 82 84 85 86 87 88 89 90 90
 ====  ==================================================================================================================
 
 For row ``k`` and column ``n`` (both from 0), let ``x = (2k + 1)(n + 1) mod
@@ -481,9 +481,13 @@ memory                        why a read never meets a write of its word
                               traceback, and the lane scheduling rules never
                               run the two together.
 ``u_trp0``, ``u_trp1``        A pass reads a word only after the pass before
-                              has written all of it. A read that met a write
-                              of its word would return the old word and fail
-                              the bench's comparison with the model.
+                              has written all of it. The second pass starts
+                              with fewer values left to write than it has
+                              inputs, and each of them goes to the last word
+                              of one of its vectors, which is read from the
+                              vector's fourth input from the end on. Pass 1
+                              writes each group from its highest output down,
+                              because pass 2 reads the highest vector first.
 ============================  ==============================================
 
 After the first reset, the lane asserts that a transpose memory never reads

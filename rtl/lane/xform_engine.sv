@@ -588,11 +588,13 @@ module xform_engine
   logic [4:0]         pop_inner;
   logic               pop_horizontal;
   logic [2:0]         pop_width_log;
+  logic               pop_descending;
 
   assign push = group_done && run;
   assign freeze = group_done && bank_busy[push_bank];
   assign pop_last = 4'((5'd1 << bank_group_log[pop_bank]) - 5'd1);
-  assign pop_lane = (bank_pass[pop_bank] == PASS2) ? pop_last - pop_count : pop_count;
+  assign pop_descending = bank_pass[pop_bank] == PASS1 || bank_pass[pop_bank] == PASS2;
+  assign pop_lane = pop_descending ? pop_last - pop_count : pop_count;
   assign pop = bank_busy[pop_bank] && (!out_valid || out_taken);
   assign pop_outer = bank_group[pop_bank] | 5'(pop_lane);
   assign pop_inner = bank_vec[pop_bank];
@@ -661,9 +663,13 @@ module xform_engine
     end
   end
 
-  // The second pass may start while the holder still writes the last group
-  // of the first. That group's final value is read first at input N - 1 of
-  // the second pass, so fewer than N values may remain.
+  // The second pass may start while the holder still writes the end of the
+  // first, but it must never read a word in a cycle that writes it. With
+  // fewer than N values left, every write still to come goes to the last
+  // word of a vector of the second pass, which that vector reads from its
+  // input N - 4 on. Pass 1 pops each group from its highest output down,
+  // because pass 2 reads the highest vector first, and pass A pops upwards
+  // for pass B, which reads the lowest first.
   logic [4:0] held_values;
   logic [4:0] bank_left [2];
   logic [4:0] second_inputs;
