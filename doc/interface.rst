@@ -31,6 +31,7 @@ port           dir    width  edge   function
 
 A beat moves on a cycle's rising edge when valid and ready are both high. An
 output's valid stays high, with its data unchanged, until the beat is taken.
+The sender holds ``cu_valid`` and the beat until the beat is taken.
 ``cu_ready`` can fall for any number of cycles and does not wait for
 ``cu_valid``.
 
@@ -102,9 +103,10 @@ bits       field       meaning
 
 A record leaves within 6 cycles of the cycle in which the last cost of its CU
 is valid at a lane boundary, when ``res_ready`` is high. Records leave in the
-order in which their CUs are decided, which can differ from the CU order when
-CU sizes or valid sets differ. A CU with an empty valid set is decided when
-``dispatch`` reaches it. Up to four records can wait for ``res_ready``.
+order in which their CUs are decided, which can differ from the CU order, also
+between CUs of one size and valid set. A CU with an empty valid set is decided
+when ``dispatch`` reaches it. Up to four records, the one offered on
+``res_data`` included, can wait for ``res_ready``.
 
 Level packet
 ------------
@@ -167,8 +169,8 @@ From then until the third rising edge after ``rst_n`` rises, ``cu_ready``,
 transfer while the logic behind it is in reset. A beat that meets
 ``cu_ready`` at the first edge that samples ``rst_n`` low is not taken by the
 input register, which is reset from the pin, and is lost with the rest of its
-packet. The first beat can be accepted at the fourth rising edge after
-``rst_n`` rises. A reset ends every packet, CU, record and level packet in flight and
+packet. ``cu_ready`` is high at the fourth rising edge after ``rst_n``
+rises, so a beat offered then is accepted. A reset ends every packet, CU, record and level packet in flight and
 sets the configuration and rate tables to zero, so a configuration packet must
 come before the first CU that should have a valid candidate. SRAM contents are
 not cleared. There is one clock domain, so there is no partial reset.

@@ -136,7 +136,7 @@ one of each parity::
     mlo(Q1) = (t0 + 1) >> 1
     m(q, p) = mlo(q) if (mlo(q) & 1) == p else mlo(q) + 1
 
-The level is ``m`` with the sign of ``C`` (zero stays zero).
+The level is ``m`` with the sign of ``C``, and positive when ``C`` is 0.
 
 Branch metrics
 --------------
@@ -253,6 +253,10 @@ row, and ``res = (r + 512) >> 10`` for a bit depth of 10. The inverse kernels
 are the transposes of the forward ones. The level packet carries the low 16
 bits of ``res``, which holds every value that a 10-bit residual can give.
 
+The quantizer's step does not scale with the kept region as in H.266 (VVC),
+clause 8.7.3, and the trellis order is not the scan order of H.266, so an
+H.266 decoder does not rebuild the residual from the levels at the CU's QP.
+
 Energies
 --------
 
@@ -366,10 +370,11 @@ outputs of one vector at a time, one input sample per cycle. With
 ``N_MULT = 8`` a 16x16 CU needs 4 x 3,072 multiply-accumulates for its half
 candidates and 4 x 1,280 for its quarters. Each lane takes one half and one
 quarter. The trellis follows pass 2 and adds only its pipeline. The bench
-measures ``cu16_cycles`` from the cycle in which the last beat of a 16x16 CU
-packet with all eight candidates valid is accepted to the cycle in which its
-record is valid, with every lane idle at the start and no back-pressure. This
-includes the broadcast, which the plan's figure leaves out.
+measures ``cu16_cycles`` for a 16x16 CU packet with all eight candidates
+valid, with every lane idle at the start and no back-pressure, counted in
+rising edges from the one that accepts the last beat to the one that takes the
+record, both included. This includes the broadcast, which the plan's figure
+leaves out.
 
 Reset
 -----
