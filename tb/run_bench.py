@@ -28,13 +28,20 @@ def verdict(output, code):
     # the simulators' own closing reports and warnings may follow the bench's last line
     lines = [line for line in output.splitlines()
              if line.strip() and not line.startswith("- ") and not re.match(r"^[\w./-]+: (warning|note)", line)]
+    failures = []
     if code != 0:
-        return f"exit {code}"
+        failures.append(f"exit {code}")
     if any("BENCH FAIL" in line for line in lines):
-        return "BENCH FAIL"
-    if not lines or lines[-1].strip() != "BENCH PASS":
-        return "no BENCH PASS"
-    return "pass"
+        failures.append("BENCH FAIL")
+    elif not lines or lines[-1].strip() != "BENCH PASS":
+        failures.append("no BENCH PASS")
+
+    # A failed assertion prints an error line and the bench's own verdict stays BENCH PASS,
+    # so the run fails on those lines even where the simulator exits with status 0.
+    errors = sum(1 for line in lines if re.match(r"^(\[\d+\] )?%?(ERROR|Error)\b", line))
+    if errors:
+        failures.append(f"{errors} error lines")
+    return ", ".join(failures) or "pass"
 
 
 def main():
@@ -64,6 +71,8 @@ def main():
     defines = [f"+define+{name}" for name in design.get("defines", []) + bench.get("defines", [])]
     timescale = ["--timescale", bench["timescale"]] if bench.get("timescale") else []
     entries = [entry for entry in bench["plusargs"] if not args.only or args.only in run_name(entry)]
+    if not entries:
+        sys.exit(f"{args.design}: no plusargs entry matches {args.only}")
 
     tool = "simulator" if args.simulator else "verilator"
     folder = os.path.join(args.build, tool)
@@ -112,7 +121,7 @@ def main():
             total += seconds
             failed += state != "pass"
             shown = " ".join(f"{name}={value}" for name, value in figures)
-            print(f"{run_name(entry):40s} {state:14s} {seconds:7.1f} s  {shown}")
+            print(f"{run_name(entry):40s} {state:30s} {seconds:7.1f} s  {shown}")
     print(f"{len(entries) - failed} of {len(entries)} runs pass, {total:.1f} s of runs")
     return 1 if failed else 0
 
