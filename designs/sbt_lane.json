@@ -43,7 +43,9 @@
       "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=reset_phases +seed=9",
-      "+test=reset_phases +seed=10"
+      "+test=reset_phases +seed=10",
+      "+test=cases +seed=13 +case=side32",
+      "+test=cases +seed=14 +case=side4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -355,6 +355,59 @@ def case_large_levels():
     return stream
 
 
+def winning_region(stream, rows):
+    # the kept region of the candidate that wins against the largest full-block cost, and whether it keeps a level
+    W, H = len(rows[0]), len(rows)
+    costs = stream.costs(rows)
+    cand = min(costs, key=lambda cand: (costs[cand], cand))
+    _, _, w, h, _, _ = model.kept_region(cand, W, H)
+    kept, remainder = model.candidate_energies(rows)
+    result = model.evaluate_candidate(rows, cand, stream.qp, stream.lam, stream.cshift, stream.rate,
+                                      kept[cand], remainder[cand])
+    return w, h, any(result["levels"])
+
+
+def winning_cu(stream, W, H, cand, amplitude, side):
+    for _ in range(100):
+        rows = region_rows(stream.rnd, W, H, amplitude, cand=cand)
+        w, h, levels = winning_region(stream, rows)
+        if side in (w, h) and levels:
+            return stream.cu(rows, full=NO_WIN)
+    raise AssertionError(f"no {W}x{H} CU won by a region with a side of {side}")
+
+
+def case_side32():
+    # every winner has a side of 32, so its transforms use every entry of the 32-point rows
+    stream = Stream(1203, tag=0x90)
+    stream.config(22, lambda_for(22), 1, 0xFF, RATE_SOFT)
+    for (W, H), cand in (((32, 32), 0), ((32, 32), 6), ((16, 32), 1), ((16, 32), 4), ((32, 16), 2), ((32, 16), 7),
+                         ((32, 8), 3), ((8, 32), 0)):
+        winning_cu(stream, W, H, cand, 160, 32)
+
+    stream.config(30, lambda_for(30), 2, 0xF0, RATE_STEEP)
+    for (W, H), cand in (((32, 32), 5), ((32, 16), 6)):
+        winning_cu(stream, W, H, cand, 250, 32)
+    return stream
+
+
+def case_side4():
+    # every winner has a side of 4, and CUs of eight candidates give every lane such a region
+    stream = Stream(1304, tag=0x30)
+    stream.config(27, lambda_for(27), 1, 0xFF, RATE_SOFT)
+    for (W, H), cand in (((16, 16), 4), ((16, 16), 5), ((16, 16), 6), ((16, 16), 7), ((8, 16), 6), ((16, 8), 4),
+                         ((8, 8), 0), ((8, 8), 2), ((8, 16), 1), ((16, 8), 3), ((8, 32), 0), ((32, 8), 3)):
+        winning_cu(stream, W, H, cand, 120, 4)
+
+    stream.config(33, lambda_for(33), 2, 0xF0, RATE_STEEP)
+    for (W, H), cand in (((16, 16), 5), ((16, 8), 5), ((8, 16), 7), ((16, 32), 4)):
+        winning_cu(stream, W, H, cand, 200, 4)
+
+    stream.config(33, lambda_for(33), 2, 0x0F)
+    for (W, H), cand in (((8, 8), 1), ((8, 8), 3), ((16, 8), 2), ((8, 16), 0)):
+        winning_cu(stream, W, H, cand, 200, 4)
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "qp_change": case_qp_change,
@@ -365,6 +418,8 @@ CASES = {
     "mixed_sizes": case_mixed_sizes,
     "fullwins": case_fullwins,
     "large_levels": case_large_levels,
+    "side32": case_side32,
+    "side4": case_side4,
 }
 
 

@@ -23,6 +23,10 @@ DST7_4 = [
     [55, -84, 74, -29],
 ]
 
+# first row of the 32-point DST-VII as printed in the same clause
+DST7_32_ROW = [4, 9, 13, 17, 21, 26, 30, 34, 38, 42, 46, 50, 53, 56, 60, 63,
+               66, 68, 72, 74, 77, 78, 80, 82, 84, 85, 86, 87, 88, 89, 90, 90]
+
 
 def typical_rate():
     return [[min(255, 6 + 40 * m + 3 * q * m) for m in range(16)] for q in range(2)]
@@ -79,6 +83,12 @@ def test_dct8_is_flipped_dst7(n):
     dst, dct = model.dst7(n), model.dct8(n)
     for k in range(n):
         assert dct[k] == [(-1) ** k * value for value in reversed(dst[k])]
+
+
+def test_dst7_32_first_row():
+    assert model.DST7_FIRST_ROW[32] == DST7_32_ROW
+    assert model.dst7(32)[0] == DST7_32_ROW
+    assert model.dct8(32)[0] == DST7_32_ROW[::-1]
 
 
 def test_first_row_is_typed_table():
