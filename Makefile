@@ -45,7 +45,7 @@ a1-xor: a1
 
 # checks of every landing
 CI = build/ci
-CI_STEPS = ci-tests ci-reset ci-bench-lane ci-bench-top ci-flow ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-spares ci-vt ci-scan-lane
+CI_STEPS = ci-tests ci-reset ci-bench-lane ci-bench-top ci-bench-8 ci-old-engine ci-flow ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-spares ci-vt ci-scan-lane
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -188,25 +188,73 @@ own-clocks:
 	  --lane-spef fast=$(LANE_SIGNOFF)/parasitics/FF.spef \
 	  --parasitics "sign-off extraction of both levels" --out build/timing_checks/clock_top
 
-# The workload run at eight multipliers, outside sign-off. The package is
-# copied under build/ with N_MULT changed, because the RTL stays at its own
-# value. The run fails like the bench's own when the figure is over 640.
+# Runs at another multiplier count, outside sign-off. The package is copied
+# to folder $(1) with N_MULT set to $(2), beside a design description that
+# reads it, because the RTL stays at its own value.
+define multiplier_copy
+	rm -rf $(1) && mkdir -p $(1)
+	sed 's/^\(  localparam int N_MULT = \)[0-9]*;/\1$(2);/' rtl/common/sbt_pkg.sv > $(1)/sbt_pkg.sv
+	grep -q '^  localparam int N_MULT = $(2);' $(1)/sbt_pkg.sv
+	sed -e 's|"rtl/common/sbt_pkg.sv"|"$(1)/sbt_pkg.sv"|' -e 's|+multipliers=[0-9]*|+multipliers=$(2)|' \
+	  designs/sbt_rdo.json > $(1)/design.json
+	grep -q '"$(1)/sbt_pkg.sv"' $(1)/design.json
+	grep -q '"+test=workload .*+multipliers=$(2)"' $(1)/design.json
+endef
+
+# The workload run at eight multipliers. It fails like the bench's own when
+# the figure is over 640.
 BENCH8 = build/bench8
-.PHONY: bench-8
+.PHONY: bench-8 bench-8-cases ci-bench-8
 bench-8:
-	@rm -rf $(BENCH8) && mkdir -p $(BENCH8)
-	sed 's/^\(  localparam int N_MULT = \)[0-9]*;/\18;/' rtl/common/sbt_pkg.sv > $(BENCH8)/sbt_pkg.sv
-	grep -q '^  localparam int N_MULT = 8;' $(BENCH8)/sbt_pkg.sv
-	sed -e 's|"rtl/common/sbt_pkg.sv"|"$(BENCH8)/sbt_pkg.sv"|' -e 's|+multipliers=[0-9]*|+multipliers=8|' \
-	  designs/sbt_rdo.json > $(BENCH8)/design.json
-	grep -q '"$(BENCH8)/sbt_pkg.sv"' $(BENCH8)/design.json
-	grep -q '"+test=workload .*+multipliers=8"' $(BENCH8)/design.json
+	$(call multiplier_copy,$(BENCH8),8)
 	@status=0; \
 	python3 tb/run_bench.py --design $(BENCH8)/design.json --build $(BENCH8) --only workload \
 	  --simulator '$(SIMULATE)' || status=$$?; \
 	log=$$(ls $(BENCH8)/simulator/logs/test=workload*.log); \
 	grep -E '^(FIGURE|ERROR|BENCH)' $$log; \
 	grep -q '^FIGURE multipliers 8$$' $$log && grep -q '^FIGURE cu16_cycles [0-9]' $$log && exit $$status
+
+# the cases entries at eight multipliers, with the assertions on
+BENCH8_CASES = build/bench8_cases
+bench-8-cases:
+	$(call multiplier_copy,$(BENCH8_CASES),8)
+	python3 tb/run_bench.py --design $(BENCH8_CASES)/design.json --build $(BENCH8_CASES) --only test=cases \
+	  --simulator '$(SIMULATE)'
+	test $$(ls $(BENCH8_CASES)/simulator/logs/test=cases*.log | wc -l) -eq 4
+ci-bench-8: bench-8-cases
+
+# The new cases on the lane with one mend undone in a copy of the RTL: side32
+# on the old 32-point row (a[11] = 45, a[28] = 88) must give level beats that
+# differ, and side4 at eight multipliers on the old pop order (pass 1 upwards)
+# must fire the lane's same-word assertion. Both pass on the RTL as it is.
+OLD_ENGINE = build/old_engine
+.PHONY: bench-old-engine ci-old-engine
+bench-old-engine:
+	$(call multiplier_copy,$(OLD_ENGINE)/row,4)
+	cp -r rtl $(OLD_ENGINE)/row/rtl
+	sed -i -e "s/8'd42, 8'd46, 8'd50,/8'd42, 8'd45, 8'd50,/" -e "s/8'd86, 8'd87, 8'd88,/8'd86, 8'd88, 8'd88,/" \
+	  $(OLD_ENGINE)/row/rtl/lane/kernel_gen.sv
+	test $$(diff rtl/lane/kernel_gen.sv $(OLD_ENGINE)/row/rtl/lane/kernel_gen.sv | grep -c '^>') -eq 2
+	sed 's|"rtl/|"$(OLD_ENGINE)/row/rtl/|' $(OLD_ENGINE)/row/design.json > $(OLD_ENGINE)/row/old.json
+	python3 tb/run_bench.py --design $(OLD_ENGINE)/row/design.json --build $(OLD_ENGINE)/row/new --only case=side32 \
+	  --simulator '$(SIMULATE)'
+	! python3 tb/run_bench.py --design $(OLD_ENGINE)/row/old.json --build $(OLD_ENGINE)/row/old --only case=side32 \
+	  --simulator '$(SIMULATE)'
+	grep -E '^(ERROR|BENCH)' $(OLD_ENGINE)/row/old/simulator/logs/*.log | cut -c 1-120
+	grep -q '^ERROR .*level packet .* differs' $(OLD_ENGINE)/row/old/simulator/logs/*.log
+	$(call multiplier_copy,$(OLD_ENGINE)/pop,8)
+	cp -r rtl $(OLD_ENGINE)/pop/rtl
+	sed -i 's/assign pop_descending = bank_pass\[pop_bank\] == PASS1 || /assign pop_descending = /' \
+	  $(OLD_ENGINE)/pop/rtl/lane/xform_engine.sv
+	test $$(diff rtl/lane/xform_engine.sv $(OLD_ENGINE)/pop/rtl/lane/xform_engine.sv | grep -c '^>') -eq 1
+	sed 's|"rtl/|"$(OLD_ENGINE)/pop/rtl/|' $(OLD_ENGINE)/pop/design.json > $(OLD_ENGINE)/pop/old.json
+	python3 tb/run_bench.py --design $(OLD_ENGINE)/pop/design.json --build $(OLD_ENGINE)/pop/new --only case=side4 \
+	  --simulator '$(SIMULATE)'
+	! python3 tb/run_bench.py --design $(OLD_ENGINE)/pop/old.json --build $(OLD_ENGINE)/pop/old --only case=side4 \
+	  --simulator '$(SIMULATE)'
+	grep -c '^ERROR.*rtl/lane/sbt_lane\.sv:' $(OLD_ENGINE)/pop/old/simulator/logs/*.log
+	grep -E "^BENCH" $(OLD_ENGINE)/pop/old/simulator/logs/*.log
+ci-old-engine: bench-old-engine
 
 # hand-off views for chip integration, of revisions A0 and A1 at both levels
 BUILD ?= build

@@ -209,7 +209,10 @@ The test command, which CI runs on every landing, is
 It installs what is missing and runs `make ci`: the model's tests and the
 generated cases, the own checks' failing-input tests, the four-state reset
 check, `signoff run --only lock,design,bench` on both levels with coverage
-and mutants at the top, the lane's flow through global placement, the
+and mutants at the top, the bench's `cases` runs at eight multipliers in the
+four-state simulator (`make bench-8-cases`), the check that the cases side32
+and side4 fail on copies of the lane with the earlier 32-point row and pop
+order (`make bench-old-engine`, [tb/README.rst](tb/README.rst)), the lane's flow through global placement, the
 equivalence proof of that netlist, `signoff run --early` on both levels, and
 the floorplan, scan, spare and SLVT checks. It ends with a line
 `ci: N passed, M failed`.
