@@ -104,7 +104,7 @@
  def smooth_rows(rnd, W, H, amplitude):
      a, b, c = rnd.uniform(-1, 1), rnd.uniform(-1, 1), rnd.uniform(-1, 1)
      return [[clamp(int(amplitude * (a * x / W + b * y / H + c * (x * y) / (W * H))) + rnd.randint(-2, 2))
-@@ -355,6 +377,98 @@
+@@ -408,6 +430,98 @@
      return stream
  
  
@@ -203,16 +203,16 @@
  CASES = {
      "workload": case_workload,
      "qp_change": case_qp_change,
-@@ -365,6 +479,8 @@
-     "mixed_sizes": case_mixed_sizes,
-     "fullwins": case_fullwins,
+@@ -420,6 +534,8 @@
      "large_levels": case_large_levels,
+     "side32": case_side32,
+     "side4": case_side4,
 +    "quarter_rate": case_quarter_rate,
 +    "sticky": case_sticky,
  }
  
  
-@@ -387,7 +503,7 @@
+@@ -442,7 +558,7 @@
  def write_case(name, folder):
      stream = CASES[name]()
      trace = []
@@ -223,7 +223,7 @@
              handle.write(f"{(int(last) << 256) | word:065x}\n")
 --- a/model/test_sbt_model.py
 +++ b/model/test_sbt_model.py
-@@ -541,3 +541,44 @@
+@@ -551,3 +551,44 @@
          assert a0[-1]["costs"][cand] == a1[-1]["costs"][cand]
      for cand in range(4, 8):
          assert a1[-1]["costs"][cand] > a0[-1]["costs"][cand]
@@ -462,17 +462,17 @@
  Runs
  ----
  
-@@ -87,6 +95,9 @@
- ``+test=resets +seed=8``                   the same at other points
- ``+test=reset_phases +seed=9``             resets of 4 cycles in qp_change, listed below
+@@ -89,6 +97,9 @@
  ``+test=reset_phases +seed=10``            the same with another CU and level packet
+ ``+test=cases +seed=13 +case=side32``      side32 at moderate pacing
+ ``+test=cases +seed=14 +case=side4``       side4 at sparse pacing
 +``+test=a1_cases +seed=11``                quarter_rate and sticky, each at one of the three pacings
 +``+test=sticky +seed=12``                  sticky at moderate pacing, with the saturating CU isolated, then a
 +                                           reset while records carry the flag, and the case again
  =========================================  ===================================================================
  
  The three pacings are full rate (no idle cycle, both readies always high),
-@@ -94,6 +105,13 @@
+@@ -96,6 +107,13 @@
  cycles, readies high 40% of cycles). The seed shifts which case gets which.
  ``+case=NAME`` plays one case alone in a ``cases`` run.
  
@@ -503,10 +503,14 @@
  
  Cases
  -----
-@@ -99,3 +105,20 @@
-     1 and so on to 7, under QP 5, 11, 16, 23, 30, 41, 47 and 35 with a cost
-     shift of 10, so that coefficients and reconstructed values pass 4096 while
-     no branch metric is clipped, and every lane holds a winner.
+@@ -114,4 +120,23 @@
+     16x8, 8x32 and 32x8 CUs. The first twelve have every candidate of their
+     size valid, the next four only the quarters (mask 0xF0) and the last four
+     only the halves (mask 0x0F). Every full-block cost is 0xFFFFFFFF and
+-    every winner has a nonzero level.
++    every winner has a nonzero level. In revision A1 the doubled rate term of
++    the quarters gives six of the first twelve CUs to halves without a side
++    of 4, while the lanes still evaluate every region of those CUs.
 +
 +``quarter_rate``
 +    Four CUs, one for each quarter candidate, that the quarter wins in
@@ -526,12 +530,12 @@
 +    follow, which must keep the flag.
 --- a/designs/sbt_rdo.json
 +++ b/designs/sbt_rdo.json
-@@ -42,7 +42,9 @@
-       "+test=resets +seed=7",
-       "+test=resets +seed=8",
+@@ -44,7 +44,9 @@
        "+test=reset_phases +seed=9",
--      "+test=reset_phases +seed=10"
-+      "+test=reset_phases +seed=10",
+       "+test=reset_phases +seed=10",
+       "+test=cases +seed=13 +case=side32",
+-      "+test=cases +seed=14 +case=side4"
++      "+test=cases +seed=14 +case=side4",
 +      "+test=a1_cases +seed=11",
 +      "+test=sticky +seed=12"
      ]
@@ -539,12 +543,12 @@
    "spec": "doc/specification.rst",
 --- a/designs/sbt_lane.json
 +++ b/designs/sbt_lane.json
-@@ -43,7 +43,9 @@
-       "+test=resets +seed=7",
-       "+test=resets +seed=8",
+@@ -45,7 +45,9 @@
        "+test=reset_phases +seed=9",
--      "+test=reset_phases +seed=10"
-+      "+test=reset_phases +seed=10",
+       "+test=reset_phases +seed=10",
+       "+test=cases +seed=13 +case=side32",
+-      "+test=cases +seed=14 +case=side4"
++      "+test=cases +seed=14 +case=side4",
 +      "+test=a1_cases +seed=11",
 +      "+test=sticky +seed=12"
      ]

@@ -50,7 +50,7 @@ target         action
                the A1 RTL
 =============  ================================================================================
 
-The A1 testbench keeps the ten runs of A0 and adds two:
+The A1 testbench keeps the twelve runs of A0 and adds two:
 
 ==============================  ================================================================
 plusargs                        content
