@@ -10,10 +10,11 @@ sign-off, and the sign-off goal is unchanged.
 
 ``make bench-8`` copies the package to ``build/bench8`` with ``N_MULT`` set
 to 8, and the design description with that package and ``+multipliers=8``.
-It then runs the workload entry in the simulator (``make bench-8 CPUS=14``).
-The RTL itself is not changed and keeps ``N_MULT`` at 4. The run ends as
-follows::
+It then runs the workload entry in the four-state simulator with the
+assertions on (``make bench-8 CPUS=12``). The RTL itself is not changed and
+keeps ``N_MULT`` at 4. The run ends as follows::
 
+  test=workload,seed=1,multipliers=8       exit 1, BENCH FAIL, 1 error lines     3.1 s  cu16_cycles=692 multipliers=8 cu16_interval=948.2 cycles=42452
   FIGURE cu16_cycles 692
   FIGURE multipliers 8
   FIGURE cu16_interval 948.2
@@ -21,11 +22,12 @@ follows::
   FIGURE cycles 42452
   BENCH FAIL: mismatches (1 errors, test workload, seed 1, cycle 42452)
 
-The throughput check is the only error, so every record and level beat of the
-workload matched the reference model. The other nine runs of the bench also
-pass at eight multipliers in the simulator (``tb/run_bench.py --design
-build/bench8/design.json``). A Verilator build of the same sources, with the
-monitor below bound in, gives the same four figures.
+The throughput check gives the only error line, so no assertion fired and
+every record and level beat of the workload matched the reference model. The
+other eleven entries of the bench also pass at eight multipliers in the
+simulator, the four ``cases`` entries in ``make bench-8-cases`` and the stall,
+reset and reset-phase entries with ``tb/run_bench.py --design`` on the same
+package copy.
 
 =================  ==============  ==============
 figure             ``N_MULT`` 4    ``N_MULT`` 8
@@ -36,13 +38,39 @@ scaled to 8        598             692
 ``cycles``         73842           42452
 =================  ==============  ==============
 
+The figures at four multipliers are those of the bench's workload entry in
+the same simulator and in the sign-off command's bench check.
+
+Earlier result
+--------------
+
+The first record of this run gave the same four figures, but it was made
+before the lane asserted that a transpose memory never reads and writes one
+word in a cycle. Pass 1 then popped each group from its lowest output up,
+and at eight multipliers pass 2 could read a ``u_trp0`` word in the cycle in
+which pass 1 wrote its last lane. On a copy of the present RTL with only
+that pop order restored, the same run fires the lane's same-word assertion
+for ``u_trp0`` 112 times (``sbt_lane.sv`` line 327) and ends ``exit 1,
+BENCH FAIL, 113 error lines``, with the same figures. Its records and level
+beats still match the model, so only the assertion shows the collision.
+
+=====================  ==============================  ==============================
+run at 8               pass 1 from its lowest output   pass 1 from its highest output
+=====================  ==============================  ==============================
+``cu16_cycles``        692                             692
+same-word assertions   112                             0
+records and levels     all match                       all match
+=====================  ==============================  ==============================
+
 Where the cycles go
 -------------------
 
 The cycles below were counted at the lane ports and at the engine's state
 register of lane 3, which takes the last descriptor of the CU, with a monitor
-bound into the RTL for this run only. Cycles are counted from the edge that
-accepts the CU's last beat, as the bench counts them.
+bound into the RTL of the earlier engine, whose pass 1 popped upwards. Cycles
+are counted from the edge that accepts the CU's last beat, as the bench counts
+them. The steps were not remeasured on the present engine. Its totals are the
+same, 1196 and 692 cycles.
 
 =====================================================  ============  ============
 step                                                   ``N_MULT`` 4  ``N_MULT`` 8
@@ -96,5 +124,6 @@ Not checked
 -----------
 
 Only the workload seed 1 measures ``cu16_cycles``. The sustained interval
-``cu16_interval`` was not analysed. Synthesis and timing at eight
+``cu16_interval`` was not analysed. The steps of the table above were not
+remeasured after the pop order changed. Synthesis and timing at eight
 multipliers were not run for this record.
