@@ -89,6 +89,7 @@ foreach inst [[block] getInsts] {
 }
 
 source $::env(FLOW_DIR)/vt_recovery.tcl
+source $::env(FLOW_DIR)/input_paths.tcl
 
 foreach obstruction $edge_obstructions {
   odb::dbObstruction_destroy $obstruction

@@ -75,4 +75,6 @@ export ROUTE_RETRIES = 3
 # repair on extracted wires after the route
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 10
+# sign-off reads the input paths about 10 ps worse than the routed repair
+export INPUT_SETUP_TARGET = 20
 export CLOCK_GATE_MARGIN = 25

@@ -52,7 +52,7 @@ ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJ
   A1_REPAIR_UNCERTAINTY KEPT_REGISTERS LANE_INPUT_BUDGETS LANE_BUDGET_SKIP LANE_BUDGET_MARGIN \
   MEMORY_MASTERS MACRO_PIN_LAYER MACRO_COVER_LAYER MACRO_PIN_STRIP MACRO_GAP_MARGIN MACRO_GAP_LAYERS ROUTE_RETRIES \
   ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN CLOCK_GATE_PATTERN CLOCK_GATE_ENABLE CLOCK_GATE_MARGIN FASTEST_VT_SUFFIX \
-  VT_RECOVERY_SLACK RECOVERY_VT_SUFFIX
+  VT_RECOVERY_SLACK RECOVERY_VT_SUFFIX INPUT_SETUP_TARGET
 FINAL_SETTINGS = FILL_CELLS CELL_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH
 
 # the stamp of a stage holds its settings and the checksums of its inputs, and
@@ -136,7 +136,7 @@ $(B)/4_cts.odb: $(B)/4_cts.stamp
 
 # global route with repair, antennas and detailed route
 $(B)/5_route.stamp: $(B)/4_cts.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/route.tcl flow/macro_edges.tcl flow/repair_modes.tcl flow/vt_recovery.tcl flow/stage_report.tcl \
+	$(call stamp,$< $(STAGE_INPUTS) flow/route.tcl flow/macro_edges.tcl flow/repair_modes.tcl flow/vt_recovery.tcl flow/input_paths.tcl flow/stage_report.tcl \
 	  flow/common.tcl $(HOOKS),$(ROUTE_SETTINGS))
 
 $(B)/5_route.odb: $(B)/5_route.stamp
