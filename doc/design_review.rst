@@ -364,7 +364,8 @@ and the gate enable's timing (P4 to P7).
        read and written together, and a transpose pass reads a word only
        after the pass before has written it. The lane and the top assert
        each rule after the first reset.
-     - bench with those assertions and ``a_fill_credit``
+     - bench with those assertions and ``a_fill_credit``, and its ``cases``
+       entries at eight multipliers (``make bench-8-cases``)
      - passes
    * - P7
      - The 40 ps of the plan was applied to the memory pin, which moves only

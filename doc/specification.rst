@@ -448,13 +448,13 @@ clock arrival against the  lane, SS        lane, FF        top, SS         top, 
 level's mean flip-flop
 =========================  ==============  ==============  ==============  ==============
 memory pins, release 1.1   +2 to +17 ps    +3 to +15 ps    +4 to +11 ps    +1 to +9 ps
-memory pins, gated         -10 to +18 ps   -8 to +11 ps    -3 to +8 ps     -2 to +3 ps
-gates' clock pins          -88 to -66 ps                   -82 to -75 ps
+memory pins, gated         -5 to +11 ps    -3 to +6 ps     -9 to +2 ps     -7 to -3 ps
+gates' clock pins          -82 to -68 ps                   -87 to -76 ps
 =========================  ==============  ==============  ==============  ==============
 
 The enable must settle a gate setup before the gate's clock pin, so it has
-about two tree buffers less than a flip-flop's input (at least 101 ps of
-slack remains on the routed lane and 126 ps at the top). The memory paths keep
+about two tree buffers less than a flip-flop's input (at least 186 ps of
+slack remains on the routed lane and 121 ps at the top). The memory paths keep
 the timing of release 1.1. The figures are from the routed levels with
 propagated clocks and the layout's own extraction.
 

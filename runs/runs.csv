@@ -101,3 +101,7 @@ top_a1_s14,sbt_rdo_a1,signoff,26453,3403.9,90.9,29.1,0.0,15.0,0,0,signoff run --
 own_r14,all,own checks,,,,19.7,0.0,12.4,,,on the layouts of commit b800874 and the sign-off runs lane_s13 and top_s14: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 11.5 ps at u_lane3/bc_data[101]) and both clock reports (top port spread 39.8 ps) pass
 release_1_2,all,signoff,,,,,,,,,make signoff SIGNOFF_FLAGS=--release from a fresh clone of 61361af with an empty build folder: layouts in 9 minutes; signoff 13 passed 0 failed in 79 minutes; SIGNOFF PASS at sbt_lane sbt_lane_a1 sbt_rdo sbt_rdo_a1 with the record check; layouts byte-identical to the working build
 ci_r13,all,ci,,,,,,,,,bash .ci/run from a fresh clone of 8fc6808 with an empty HOME and an empty build folder on three CPUs: ci 12 passed 0 failed in about 18 minutes
+repair_r1,sbt_lane,signoff timing,32277,4529.2,59.2,-4.5,-91.9,15.0,,,RTL of dec3a65 (32-point row and pass-1 pop order repaired); signoff run --only parasitics slack clocks; 56 input port paths miss (bc_data[102]); flow read +5.9 ps
+repair_r2,sbt_lane,signoff timing,32219,4525.9,59.2,-2.7,-14.5,,,,routed repair margin 20 ps: its round was undone; 11 input port paths miss (sel_data[1]); margin set back to 5 ps
+repair_r3,sbt_lane,signoff timing,32277,4529.2,59.2,10.2,0.0,15.0,,,input paths under 20 ps take faster flavours after the routed repair (207 paths; 282 swaps); kept
+repair_top1,sbt_rdo,signoff timing,26377,3385.6,90.9,21.0,0.0,16.1,,,on the lane of repair_r3; flat timing passes (setup +27.0 ps; hold +15.0 ps; least lane budget slack 4.5 ps at u_lane3/bc_data[128]; port spread 35.2 ps of 44.4 ps)
