@@ -416,7 +416,7 @@
          resets_in_case("malformed", 1);
        end
        "reset_phases": reset_phases("qp_change");
-+      "a1_cases": play_cases('{"quarter_rate", "sticky"}, 1'b1);
++      "a1_cases": play_cases('{"quarter_rate", "sticky", "side32", "side4"}, 1'b1);
 +      "sticky": begin
 +        set_pacing(1);
 +        sticky_flag("sticky");
@@ -462,30 +462,35 @@
  Runs
  ----
  
-@@ -89,6 +97,9 @@
+@@ -87,14 +95,25 @@
+ ``+test=resets +seed=8``                   the same at other points
+ ``+test=reset_phases +seed=9``             resets of 4 cycles in qp_change, listed below
  ``+test=reset_phases +seed=10``            the same with another CU and level packet
- ``+test=cases +seed=13 +case=side32``      side32 at moderate pacing
- ``+test=cases +seed=14 +case=side4``       side4 at sparse pacing
-+``+test=a1_cases +seed=11``                quarter_rate and sticky, each at one of the three pacings
+-``+test=cases +seed=13 +case=side32``      side32 at moderate pacing
+-``+test=cases +seed=14 +case=side4``       side4 at sparse pacing
++``+test=a1_cases +seed=11``                quarter_rate, sticky, side32 and side4, each at one of the three
++                                           pacings in turn
 +``+test=sticky +seed=12``                  sticky at moderate pacing, with the saturating CU isolated, then a
 +                                           reset while records carry the flag, and the case again
  =========================================  ===================================================================
  
  The three pacings are full rate (no idle cycle, both readies always high),
-@@ -96,6 +107,13 @@
+ moderate (20% idle cycles, readies high 70% of cycles) and sparse (40% idle
  cycles, readies high 40% of cycles). The seed shifts which case gets which.
- ``+case=NAME`` plays one case alone in a ``cases`` run.
- 
+-``+case=NAME`` plays one case alone in a ``cases`` run.
++``+case=NAME`` plays one case alone in a ``cases`` run. The sign-off command
++takes at most twelve runs, so side32 and side4, which revision A0 plays in
++runs of their own, are played in ``a1_cases``.
++
 +The ``sticky`` run holds the stream before the first CU marked as saturated
 +until every earlier record and level beat has left, and after it until its
 +record has left. The records before it must then have bit 63 clear, and its
 +own and every later record set. The reset comes when the second record after
 +it is offered, and the case then plays again from its first beat, so the
 +first records after the reset must have bit 63 clear again.
-+
+ 
  The stall runs hold one output long enough for the output FIFO, the record
  slots and the CU buffer to fill, so that back-pressure must reach the CU
- stream without a record or a level beat being lost or reordered. The log
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -36,7 +36,13 @@
@@ -530,12 +535,12 @@
 +    follow, which must keep the flag.
 --- a/designs/sbt_rdo.json
 +++ b/designs/sbt_rdo.json
-@@ -44,7 +44,9 @@
+@@ -43,8 +43,8 @@
+       "+test=resets +seed=8",
        "+test=reset_phases +seed=9",
        "+test=reset_phases +seed=10",
-       "+test=cases +seed=13 +case=side32",
+-      "+test=cases +seed=13 +case=side32",
 -      "+test=cases +seed=14 +case=side4"
-+      "+test=cases +seed=14 +case=side4",
 +      "+test=a1_cases +seed=11",
 +      "+test=sticky +seed=12"
      ]
@@ -543,12 +548,12 @@
    "spec": "doc/specification.rst",
 --- a/designs/sbt_lane.json
 +++ b/designs/sbt_lane.json
-@@ -45,7 +45,9 @@
+@@ -44,8 +44,8 @@
+       "+test=resets +seed=8",
        "+test=reset_phases +seed=9",
        "+test=reset_phases +seed=10",
-       "+test=cases +seed=13 +case=side32",
+-      "+test=cases +seed=13 +case=side32",
 -      "+test=cases +seed=14 +case=side4"
-+      "+test=cases +seed=14 +case=side4",
 +      "+test=a1_cases +seed=11",
 +      "+test=sticky +seed=12"
      ]

@@ -50,12 +50,15 @@ target         action
                the A1 RTL
 =============  ================================================================================
 
-The A1 testbench keeps the twelve runs of A0 and adds two:
+The sign-off command takes at most twelve bench runs. The A1 testbench keeps
+ten runs of A0, plays A0's ``side32`` and ``side4`` runs within ``a1_cases``,
+and adds two:
 
 ==============================  ================================================================
 plusargs                        content
 ==============================  ================================================================
-``+test=a1_cases +seed=11``     ``quarter_rate`` and ``sticky`` at the paced settings
+``+test=a1_cases +seed=11``     ``quarter_rate``, ``sticky``, ``side32`` and ``side4`` at the
+                                paced settings
 ``+test=sticky +seed=12``       the flag set by one lane, kept, and cleared by a reset
 ==============================  ================================================================
 
