@@ -212,8 +212,8 @@ fakeregfile. The block's power on the workload comes from the sign-off run of
 the top, whose figure includes the lanes.
 
 The workload power of each level at each corner below comes from
-``scripts/power_corners.py`` on the sign-off runs ``lane_s13`` and
-``top_s14``, with the activity and extraction of those runs, and the block
+``scripts/power_corners.py`` on the sign-off runs ``lane_s14`` and
+``top_s15``, with the activity and extraction of those runs, and the block
 counts the four lanes. Its typical figures equal the sign-off command's
 within 0.01 mW. The memories have typical views only, so their share is the same at
 every corner. Every figure is an estimate on the abstract memory models,
@@ -223,9 +223,9 @@ enabled clock pin, where a compiled memory would charge less.
 ======  ===============  ===============
 corner  lane (mW)        block (mW)
 ======  ===============  ===============
-SS      12.80            58.76
-TT      13.99            64.19
-FF      16.10            73.93
+SS      12.89            59.08
+TT      14.04            64.29
+FF      16.16            74.06
 ======  ===============  ===============
 
 Hand-off views
@@ -315,7 +315,7 @@ The interface specification, in its section Revision A1, specifies the
 flag at the ports.
 
 Revision A0 carries spares of at least 3% of the cell area at each level
-(3.55% in the lane and 3.41% at the top on the final layouts):
+(3.54% in the lane and 3.58% at the top on the final layouts):
 inverters, buffers, NAND2, NOR2, AO22, XOR2 and scan flip-flops, the
 flip-flops on clock leaves and chains. Every standard-cell site of a lane lies
 within 15 um of a spare of each type. Extra spares cluster near the lambda

@@ -105,3 +105,9 @@ repair_r1,sbt_lane,signoff timing,32277,4529.2,59.2,-4.5,-91.9,15.0,,,RTL of dec
 repair_r2,sbt_lane,signoff timing,32219,4525.9,59.2,-2.7,-14.5,,,,routed repair margin 20 ps: its round was undone; 11 input port paths miss (sel_data[1]); margin set back to 5 ps
 repair_r3,sbt_lane,signoff timing,32277,4529.2,59.2,10.2,0.0,15.0,,,input paths under 20 ps take faster flavours after the routed repair (207 paths; 282 swaps); kept
 repair_top1,sbt_rdo,signoff timing,26377,3385.6,90.9,21.0,0.0,16.1,,,on the lane of repair_r3; flat timing passes (setup +27.0 ps; hold +15.0 ps; least lane budget slack 4.5 ps at u_lane3/bc_data[128]; port spread 35.2 ps of 44.4 ps)
+lane_s14,sbt_lane,signoff,32277,4529.2,59.2,10.2,0.0,15.0,0,0,signoff run --record on the layout of commit badb3ef (transform repair; input path step); SIGNOFF PASS; 14.04 mW; drop 0.32%
+lane_a1_s14,sbt_lane_a1,signoff,32277,4529.2,59.2,10.0,0.0,14.3,0,0,signoff run --record with the A1 bench of c781de6 (a first run failed its design check with 14 bench runs against twelve); SIGNOFF PASS; 56 nets rerouted; no cell changed; 13.84 mW
+top_s15,sbt_rdo,signoff,26377,3385.6,90.9,21.0,0.0,16.1,0,0,signoff run --record on the layout of commit badb3ef; SIGNOFF PASS; 64.30 mW with the lanes; drop 0.32%
+top_a1_s15,sbt_rdo_a1,signoff,26377,3385.6,90.9,17.4,0.0,16.1,0,0,signoff run --record with the A1 bench of c781de6; SIGNOFF PASS; 40 nets rerouted; no cell changed; 63.44 mW
+own_r15,all,own checks,,,,27.0,0.0,15.0,,,on the layouts of commit badb3ef and the sign-off runs lane_s14 and top_s15: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 4.5 ps at u_lane3/bc_data[128]) and both clock reports (top port spread 35.2 ps) pass
+ci_r15,all,ci,,,,,,,,,bash .ci/run from a fresh clone of badb3ef with an empty HOME and an empty build folder on three CPUs: ci 14 passed 0 failed in about 20 minutes

@@ -12,10 +12,14 @@ reconstructed residual of the winner. The design holds 24 SRAMs (five in each
 lane and four at the top). Release 1.2 gates every memory clock pin by its
 own port's enable, which cuts the workload power from 166.4 mW to about
 64 mW, an estimate on the abstract memory models ([runs/power.rst](runs/power.rst)).
+Release 1.2.1 repairs the lane's transform engine: the 32-point DST-VII row
+is now that of H.266, and the second transform pass never reads a transpose
+memory word in the cycle that writes it
+([runs/transform_repair.rst](runs/transform_repair.rst)).
 
 <img src="doc/sbt_rdo.png" width="600" alt="routed sbt_rdo: CU buffers in the west column, four lanes in a row on the spine, output memories in the east column">
 
-The picture is the routed top of release 1.2 (`make sbt_rdo-picture`), north
+The picture is the routed top of release 1.2.1 (`make sbt_rdo-picture`), north
 up: `u_cub0` and `u_cub1` in the west column, the four lanes in a row over the
 spine that holds `dispatch` and `decide`, and `u_ofifo0` and `u_ofifo1` at the
 foot of the east column. [doc/sbt_lane.png](doc/sbt_lane.png) shows a lane.
@@ -23,74 +27,110 @@ foot of the east column. [doc/sbt_lane.png](doc/sbt_lane.png) shows a lane.
 ## Targets and results
 
 Revision A0 is the RTL frozen at commit 2307e40, with lane assertions added
-after freeze (review finding K3) and, for release 1.2, a clock gate on every
-memory clock pin inside the memory wrappers. Revision A1 adds the two
-metal-only changes of `eco/`. The figures below come from `lane_s13` and
-`lane_a1_s13` (`signoff run --record` on the lane layouts of commit 1d77e25)
-and `top_s14` and `top_a1_s14` (the same on the top layouts of commit
-b800874, whose lanes are byte-identical to 1d77e25's), recorded in
-[runs/signoff.csv](runs/signoff.csv), and from the own checks on those
-layouts. The release run of release 1.2 is described under State. Power
-figures rest on the abstract memory models and are estimates
+after freeze (review finding K3), for release 1.2 a clock gate on every
+memory clock pin inside the memory wrappers, and for release 1.2.1 the
+repaired 32-point DST-VII row and pass-1 write order of the lane's transform
+engine (commit dec3a65). Revision A1 adds the two metal-only changes of
+`eco/`. The figures below come from `lane_s14`, `lane_a1_s14`, `top_s15` and
+`top_a1_s15` (`signoff run --record` on the layouts built from commit
+badb3ef, the A1 runs with the A1 bench of c781de6), recorded in [runs/signoff.csv](runs/signoff.csv),
+and from the own checks on those layouts. The release run is described under
+State. Power figures rest on the abstract memory models and are estimates
 ([runs/power.rst](runs/power.rst)).
 
-| target | required | lane A0 (`lane_s13`) | top A0 (`top_s14`) |
+| target | required | lane A0 (`lane_s14`) | top A0 (`top_s15`) |
 |---|---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +7.3 ps | +29.9 ps |
-| hold at FF, and at SS and TT | no negative slack | +12.4 ps | +15.0 ps |
-| scan shift, 100 MHz | no negative slack, chains whole | setup +3.76 ns; 8 chains pass the shift simulation | setup +5.07 ns; 36 chains pass the shift simulation |
+| core clock, setup at SS, 0.63 V, 100 C | 888.8 ps | +10.2 ps | +21.0 ps |
+| hold at FF, and at SS and TT | no negative slack | +15.0 ps | +16.1 ps |
+| scan shift, 100 MHz | no negative slack, chains whole | setup +3.73 ns; 8 chains pass the shift simulation | setup +4.96 ns; 36 chains pass the shift simulation |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC; `sdc` passes | the same |
 | port budgets | 400, 355 and 445 ps at the top | per interface, 60% to 80% of the period outside ([doc/constraints.rst](doc/constraints.rst)) | in the SDC; `sdc` passes |
 | lanes in a row, channels | at most 10 um, no cells | | 0.864 um, no cells |
 | outline | lane at most 15,100 um2, top at most 80,800 um2; release 1.1: top at most 75,000 um2 | 86.83 x 171.72 um, 14,911 um2 | 399.60 x 186.30 um, 74,445 um2 |
-| utilization, spares included | 56% in each lane | 57.3% at placement, 59.1% routed | |
+| utilization, spares included | 56% in each lane | 57.3% at placement, 59.2% routed | |
 | layers | lanes M1-M5, top M1-M7 | routing check passes, top layer M5 | routing check passes, top layer M7 |
-| SLVT share | at most 28% | 10.4% | 8.2% |
-| static IR drop | 2% per rail, 1% at each level | 0.10% | 0.32% |
-| spares | 3% of cell area, 15 um reach in a lane | 3.55% of 4,513.4 um2 | 3.56% of 3,403.9 um2 |
-| clock tree | sign-off's ASAP7 limits | skew 26.7 ps, mean insertion 242 ps at SS, slew 33.8 ps | skew 46.9 ps, mean insertion 384 ps at SS, slew 35.6 ps |
+| SLVT share | at most 28% | 12.0% | 11.6% |
+| static IR drop | 2% per rail, 1% at each level | 0.32% (VSS) | 0.32% (VDD) |
+| spares | 3% of cell area, 15 um reach in a lane | 3.54% of 4,529.2 um2 | 3.58% of 3,385.6 um2 |
+| clock tree | sign-off's ASAP7 limits | skew 17.6 ps, mean insertion 226 ps at SS, slew 32.1 ps | skew 58.2 ps over the top's and the lanes' flip-flops (26.7 ps over the top's), mean insertion 373 ps at SS, slew 37.4 ps |
 | DRC, LVS, routing | no marker | 0 DRC, 0 router violations, LVS passes | 0 DRC, 0 router violations, LVS passes |
-| cells | about 26,000 a lane, 14,000 at the top | 26,377 after synthesis | 15,096 after synthesis |
+| cells | about 26,000 a lane, 14,000 at the top | 26,291 after synthesis | 15,095 after synthesis |
 | multipliers per engine | 8 planned, 4 to 12 accepted | 4, nearest the cell estimate | |
 | 16x16 CU, all candidates | 640 cycles scaled to 8 multipliers | 1196 cycles at 4, 598 scaled; **692 measured at 8** (`make bench-8`, open) | |
-| power on the workload (release 1.2 goals) | lane at most 16 mW, block at most 80 mW | 13.99 mW (12.8, 14.0, 16.1 at SS, TT, FF) | 64.20 mW, lanes included (58.8, 64.2, 73.9) |
-| flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +19.7 ps at SS, hold +12.4 ps at FF, every lane pin within its share; the least budget slack is 11.5 ps at `u_lane3/bc_data[101]` (72%), and the most use of a share 78.3% at `u_lane0/out_last` against 80% | |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s13`) | **SIGNOFF PASS** (`top_s14`) |
+| power on the workload (release 1.2 goals) | lane at most 16 mW, block at most 80 mW | 14.04 mW (12.9, 14.0, 16.2 at SS, TT, FF) | 64.30 mW, lanes included (59.1, 64.3, 74.1) |
+| flat timing across the levels | every path met, every lane pin within its share | on the sign-off runs' netlists and extraction (`make own-flat`): setup +27.0 ps at SS, hold +15.0 ps at FF, every lane pin within its share; the least budget slack is 4.5 ps at `u_lane3/bc_data[128]` (72%), and the most use of a share 79.4% at `u_lane0/out_data[70]` against 80%; the top's port spread is 35.2 ps against 44.4 ps | |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_s14`) | **SIGNOFF PASS** (`top_s15`) |
 
 Revision A1, on the same layouts with spares rewired:
 
-| target | required | lane A1 (`lane_a1_s13`) | top A1 (`top_a1_s14`) |
+| target | required | lane A1 (`lane_a1_s14`) | top A1 (`top_a1_s15`) |
 |---|---|---|---|
 | cells added, removed, moved, resized | none | 0, 0, 0, 0; 56 nets rerouted | 0, 0, 0, 0; 40 nets rerouted |
 | placement, base layers, clock tree, ports | frozen | 0 changes each (`frozen`) | 0 changes each (`frozen`) |
 | XOR against A0 below M1 | no difference | identical on all 17 layers; M2-M5 and V1-V4 changed | identical on all 17 layers; M2-M7 and V1-V6 changed |
-| setup at SS, hold at FF | no negative slack | +4.2 ps, +12.5 ps | +29.1 ps, +15.0 ps |
-| slack into the A1 registers at SS | 100 ps for the lane's change | lambda register: 349.0 ps in A0, 316.6 ps in A1 (flow) | record bit 63: repair keeps 60 ps for the A1 gates |
+| setup at SS, hold at FF | no negative slack | +10.0 ps, +14.3 ps | +17.4 ps, +16.1 ps |
+| slack into the A1 registers at SS | 100 ps for the lane's change | lambda register: 335.6 ps in A0, 322.4 ps in A1 (flow) | record bit 63: repair keeps 60 ps for the A1 gates |
 | equivalence | A1 netlist equal to the patched RTL | proved in two steps, through the synthesized patched RTL (`make a1-equivalence`), and by sign-off `equiv` | the same |
-| power on the workload | goals as A0 | 13.80 mW | 63.35 mW |
-| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_a1_s13`) | **SIGNOFF PASS** (`top_a1_s14`) |
+| power on the workload | goals as A0 | 13.84 mW | 63.44 mW |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS** (`lane_a1_s14`) | **SIGNOFF PASS** (`top_a1_s15`) |
 
 ## State
 
-This is release 1.2 of Paysandu-SBT, revisions A0 and A1: the design of
-release 1.1 with a clock gate on every memory clock pin, enabled by its
-port's own enable (the specification's Clocking section), in the outlines of
-release 1.1. The workload power falls from 166.4 mW to 64.2 mW for the block
-and from 35.0 mW to 14.0 mW a lane, against goals of 80 mW and 16 mW that the
-sign-off configurations of both revisions hold. These are estimates on the
-abstract memory models, whose Liberty charges a full access's clock energy on
-every edge, so the saving in silicon is smaller. All four configurations
-give `SIGNOFF PASS` with the power goals (`lane_s13`, `lane_a1_s13`,
-`top_s14`, `top_a1_s14`), and every own check passes on the same layouts.
-One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit
-61361af with an empty build folder rebuilt both revisions and ended
-`signoff: 13 passed, 0 failed` after 79 minutes, with `SIGNOFF PASS` at all
-four configurations under the release bars, the record check passing and
-layouts byte-identical to the working build
-([runs/release_run.rst](runs/release_run.rst)). `make handoff` then built
-both revisions in that clone (LEF 399.6 x 186.3 um at the top, 86.832 x
-171.72 um a lane). Release 1.1 rebuilds from commit c0c3c82 (its release run
-was at 05fe412), and release 1.0 from 9664fad.
+This is release 1.2.1 of Paysandu-SBT, revisions A0 and A1: release 1.2 with
+the lane's transform engine repaired. The 32-point DST-VII row now holds
+H.266's magnitudes (46 and 87 in place of 45 and 88 at indices 11 and 28), so
+every region with a 32-sample side is transformed and reconstructed as H.266
+does, and pass 1 writes each group from its highest output down, so that pass
+2 never reads a transpose memory word in the cycle that writes it, at four or
+eight multipliers. The start rule of pass 2 is unchanged, so the cycle counts
+are too (1196 at four multipliers, 692 at eight). Both levels were laid out
+again from synthesis in the outlines of release 1.1. All four configurations
+give `SIGNOFF PASS` with the power goals (`lane_s14`, `lane_a1_s14`,
+`top_s15`, `top_a1_s15`), and every own check passes on the same layouts.
+No release run (one `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone) has yet been made of release 1.2.1. Release 1.2 rebuilds from commit
+3f4185c (its release run was from 61361af), release 1.1 from c0c3c82 (release run at 05fe412), and
+release 1.0 from 9664fad.
+
+| figure | release 1.2 | release 1.2.1 |
+|---|---|---|
+| lane setup at SS, hold at FF (A0; A1) | +7.3, +12.4 ps; +4.2, +12.5 ps | +10.2, +15.0 ps; +10.0, +14.3 ps |
+| top setup at SS, hold at FF (A0; A1) | +29.9, +15.0 ps; +29.1, +15.0 ps | +21.0, +16.1 ps; +17.4, +16.1 ps |
+| flat timing: setup, hold; least lane budget slack; top port spread | +19.7, +12.4 ps; 11.5 ps; 39.8 ps | +27.0, +15.0 ps; 4.5 ps; 35.2 ps |
+| power on the workload, lane and block | 13.99, 64.20 mW | 14.04, 64.30 mW |
+| cells and cell area, lane | 32,222, 4,513 um2 | 32,277, 4,529 um2 |
+| cells and cell area, top | 26,453, 3,404 um2 | 26,377, 3,386 um2 |
+| SLVT share, lane and top | 10.4%, 8.2% | 12.0%, 11.6% |
+
+The work of release 1.2.1, recorded in
+[runs/transform_repair.rst](runs/transform_repair.rst) and
+[runs/eight_multipliers.rst](runs/eight_multipliers.rst):
+
+- The cases `side32` and `side4` and their bench runs: the first compares
+  level packets of regions with a 32-sample side with the corrected model, the
+  second is played at eight multipliers with the assertions on in `make ci`.
+  `make bench-old-engine` shows each failing on a copy of the lane with its
+  old line, and the bench script now fails a run on any error line of its
+  log, which let a failed assertion pass before.
+- The lane's route stage gives input paths that the routed repair left under
+  20 ps of setup slack faster threshold flavours, keeping the register's hold
+  margin. Sign-off reads the lane's mean clock arrival, from which the input
+  budgets count, about 8 ps later than the flow, and the first layout missed
+  setup by 4.5 ps on 56 broadcast inputs.
+- The A1 bench plays `side32` and `side4` within its `a1_cases` run, because
+  the sign-off command takes at most twelve bench runs.
+- The interface document and the specification state the sender's hold rule,
+  the records that can wait, the record order, the first beat after reset,
+  the sign of a level of 0, how `cu16_cycles` is counted, and that the levels
+  are not an H.266 decoder's input at the CU's QP.
+
+Release 1.2 gated every memory clock pin by its port's own enable (the
+specification's Clocking section), in the outlines of release 1.1. The
+workload power fell from 166.4 mW to 64.2 mW for the block and from 35.0 mW
+to 14.0 mW a lane, against goals of 80 mW and 16 mW that the sign-off
+configurations of both revisions hold. These are estimates on the abstract
+memory models, whose Liberty charges a full access's clock energy on every
+edge, so the saving in silicon is smaller.
 
 An earlier set of release 1.2 figures (`lane_s12`, `top_s12`, 65.25 mW) came
 from a lane one row pair taller than release 1.1's and from a top that a
@@ -187,9 +227,9 @@ Open, in [signoff/pending](signoff/pending) or below:
 - At eight multipliers the 16x16 CU takes 692 cycles (`make bench-8`), over
   the 640 of the plan; the design runs at four, where the locked goal's
   scaled figure is 598 ([runs/eight_multipliers.rst](runs/eight_multipliers.rst)).
-- Margins are thin: the lane meets setup by 7.3 ps at SS (4.2 ps in A1),
-  through the select input `sel_data[0]`; the top's port spread keeps 4.6 ps
-  and the least lane budget 11.5 ps in flat timing.
+- Margins are thin: the lane meets setup by 10.2 ps at SS (10.0 ps in A1)
+  on its broadcast inputs, and in flat timing the least lane budget keeps
+  4.5 ps (`u_lane3/bc_data[128]`) and the top's port spread 9.2 ps.
 - The power figures per corner rest on typical-only memory views, and every
   power figure on the abstract memory models.
 
