@@ -183,3 +183,33 @@ the moved-cell case failing as it must), floorplan, spares (3.55% lane, 3.56%
 top), SLVT share (10.4%, 8.2%), reset, scan, flat timing (setup +19.7 ps,
 hold +12.4 ps, least lane budget slack 11.5 ps at ``u_lane3/bc_data[101]``)
 and the clock trees (top port spread 39.8 ps against 44.4 ps).
+
+Release 1.2.1, commit 3af1513
+-----------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+3af1513, with ``build`` linked to a new empty folder, rebuilt both levels of
+both revisions in 8 minutes and ended after 88 minutes with
+``signoff: 13 passed, 0 failed``. Its layouts and the lane's views are byte for byte
+those of the working build that ``lane_s14`` and ``top_s15`` signed off (lane
+and top DEF and GDS, A1 lane GDS and A1 top DEF, lane LEF and fast view).
+Every sign-off run applied the release bars::
+
+  SIGNOFF PASS sbt_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sbt_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS sbt_rdo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sbt_rdo_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` and
+passed (lane setup +10.2 and +10.0 ps, top +21.0 and +17.4 ps, hold +15.0,
++14.3 and +16.1 ps, 14.04 and 64.30 mW, top die 74,445 um2). The power goals
+of both revisions passed. The own checks passed with the figures of the
+working build: A1 equivalence, XOR (17 layers below M1 identical at both
+levels, and the moved-cell case failing as it must), floorplan, spares (3.54%
+lane, 3.58% top), SLVT share (12.0%, 11.6%), reset, scan, flat timing (setup
++27.0 ps, hold +15.0 ps, least lane budget slack 4.5 ps at
+``u_lane3/bc_data[128]``) and the clock trees (top port spread 35.2 ps against
+44.4 ps).
+
+``make handoff`` then built both revisions of both levels in that clone (LEF
+399.6 x 186.3 um at the top, 86.832 x 171.72 um a lane).

@@ -87,8 +87,14 @@ are too (1196 at four multipliers, 692 at eight). Both levels were laid out
 again from synthesis in the outlines of release 1.1. All four configurations
 give `SIGNOFF PASS` with the power goals (`lane_s14`, `lane_a1_s14`,
 `top_s15`, `top_a1_s15`), and every own check passes on the same layouts.
-No release run (one `make signoff SIGNOFF_FLAGS=--release` from a fresh
-clone) has yet been made of release 1.2.1. Release 1.2 rebuilds from commit
+One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit
+3af1513 with an empty build folder rebuilt both revisions and ended
+`signoff: 13 passed, 0 failed` after 88 minutes, with `SIGNOFF PASS` at all
+four configurations under the release bars, the record check passing and
+layouts byte-identical to the working build
+([runs/release_run.rst](runs/release_run.rst)). `make handoff` then built
+both revisions in that clone (LEF 399.6 x 186.3 um at the top, 86.832 x
+171.72 um a lane). Release 1.2 rebuilds from commit
 3f4185c (its release run was from 61361af), release 1.1 from c0c3c82 (release run at 05fe412), and
 release 1.0 from 9664fad.
 
