@@ -112,3 +112,4 @@ top_a1_s15,sbt_rdo_a1,signoff,26377,3385.6,90.9,17.4,0.0,16.1,0,0,signoff run --
 own_r15,all,own checks,,,,27.0,0.0,15.0,,,on the layouts of commit badb3ef and the sign-off runs lane_s14 and top_s15: a1-equivalence; XOR; floorplan; spares; SLVT; reset; scan; flat timing (least lane budget slack 4.5 ps at u_lane3/bc_data[128]) and both clock reports (top port spread 35.2 ps) pass
 ci_r15,all,ci,,,,,,,,,bash .ci/run from a fresh clone of badb3ef with an empty HOME and an empty build folder on three CPUs: ci 14 passed 0 failed in about 20 minutes
 release_1_2_1,all,signoff,,,,,,,,,make signoff SIGNOFF_FLAGS=--release from a fresh clone of 3af1513 with an empty build folder: layouts in 8 minutes; signoff 13 passed 0 failed in 88 minutes; SIGNOFF PASS at sbt_lane sbt_lane_a1 sbt_rdo sbt_rdo_a1 with the record check; layouts byte-identical to the working build; make handoff built both revisions
+ci_r16,all,ci,,,,,,,,,bash .ci/run from a fresh clone of a537cae with an empty HOME and an empty build folder on CPUs 0-3: ci 14 passed 0 failed in 18 minutes
